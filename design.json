@@ -1,0 +1,43 @@
+{
+  "top": "pinhel_sgw",
+  "files": [
+    "rtl/sgw_sync.sv",
+    "rtl/sgw_reset_sync.sv",
+    "rtl/sgw_clock_gate.sv",
+    "rtl/sgw_ram_1r1w_64x64.sv",
+    "rtl/sgw_ram_1r1w_128x64.sv",
+    "rtl/sgw_ram_sp_256x64.sv",
+    "rtl/sgw_ahb_slave.sv",
+    "rtl/sgw_regs.sv",
+    "rtl/sgw_trace.sv",
+    "rtl/sgw_tracker.sv",
+    "rtl/sgw_write_port.sv",
+    "rtl/sgw_aligner.sv",
+    "rtl/sgw_log_builder.sv",
+    "rtl/sgw_walker.sv",
+    "rtl/sgw_read_port.sv",
+    "rtl/pinhel_sgw.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pinhel_sgw_tb",
+    "files": ["model/sgw_ref_pkg.sv", "tb/pinhel_sgw_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sgw_ref_pkg.sv",
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_write_port_busy_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

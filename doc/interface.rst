@@ -1,0 +1,527 @@
+==========================================
+Pinhel-SGW interface specification
+==========================================
+
+Pinhel-SGW is one of the two scatter-gather transaction walkers of a CXL Type 3
+persistent-memory controller. A host command points to a chain of 16-byte descriptors
+in media. For every transaction in the chain the block saves the old contents of the
+destination lines in an undo log, fences until the log is persistent, writes the new data
+gathered from a source buffer into byte-unaligned destination segments, and writes a
+commit record once every data write is persistent. This document gives what is seen at
+the ports and registers, fully enough to build a self-checking testbench from it.
+
+1 Clocks, modes and parameters
+==============================
+
+The block has two asynchronous clocks. Every port belongs to one of them as listed in
+section 2.
+
+.. table:: Clocks
+
+   ======== ============ ================ ===================================================
+   Clock    Period func  Period shift     Contents
+   ======== ============ ================ ===================================================
+   clk      0.941 ns     10 ns            host, media and persist ports, registers, trace
+   hclk     2.5 ns       10 ns            AHB-Lite register slave protocol
+   ======== ============ ================ ===================================================
+
+The two modes are set by pins. In the functional mode ``func``, ``scan_en`` and
+``test_mode`` are 0. In the scan shift mode ``shift``, both are 1 and both clocks run at
+100 MHz.
+
+The size of the block is set by one parameter, which is readable in the ``WRITE_TAGS``
+register.
+
+.. table:: Parameters and fixed sizes
+
+   ====================== ========= ============================================================
+   Name                   Value     Meaning
+   ====================== ========= ============================================================
+   WRITE_TAGS             64        media-write tags, values 0 to WRITE_TAGS-1 on ``mw_tag``
+   READ_TAGS              64        outstanding media reads, values 0 to 63 on ``mrq_tag``
+   MAX_READ_LATENCY       64        cycles from an accepted read request to its return, at most
+   ACK_BOUND              60        cycles from a covering flush to the acknowledge, at most
+   DRAIN_CYCLES           128       cycles after ``rst_n`` release in which the media ports drain
+   MAX_SEGMENTS           16        segments in one transaction
+   RECORD_LINES           64        destination lines in one log record, at most
+   ====================== ========= ============================================================
+
+2 Ports
+=======
+
+Every input and output of the host, media and persist ports is registered at the pins.
+A valid/ready output holds its data while valid is high and ready is low. Ready inputs are
+sampled at the pins, so an output may be accepted one cycle after ready rises.
+
+.. table:: Ports
+
+   ==================== ===== ====== ====== ===========================================================
+   Port                 Dir   Width  Clock  Function
+   ==================== ===== ====== ====== ===========================================================
+   clk                  in    1      --     core clock
+   rst_n                in    1      --     core reset, active low, asynchronous assert
+   hclk                 in    1      --     fabric clock
+   hresetn              in    1      --     fabric reset, active low, asynchronous assert
+   cmd_valid            in    1      clk    host command valid
+   cmd_ready            out   1      clk    host command accepted when valid and ready
+   cmd_data             in    128    clk    host command, section 3.1
+   cpl_valid            out   1      clk    completion valid
+   cpl_ready            in    1      clk    completion accepted when valid and ready
+   cpl_data             out   64     clk    completion, section 3.4
+   mrq_valid            out   1      clk    media read request valid
+   mrq_ready            in    1      clk    media read request accepted when valid and ready
+   mrq_addr             out   58     clk    line address (byte address bits 63:6)
+   mrq_tag              out   6      clk    read tag, echoed on the return
+   mrs_valid            in    1      clk    read return valid (no ready)
+   mrs_tag              in    6      clk    tag of the returned read
+   mrs_data             in    512    clk    returned line, byte k in bits 8k+7:8k
+   mw_valid             out   1      clk    media write valid
+   mw_ready             in    1      clk    media write accepted when valid and ready
+   mw_addr              out   58     clk    line address
+   mw_tag               out   7      clk    write tag, 0 to WRITE_TAGS-1
+   mw_data              out   512    clk    line data, byte k in bits 8k+7:8k
+   mw_be                out   64     clk    byte enables, bit k for byte k
+   pf_flush             out   1      clk    persist flush request, one cycle per request
+   pf_ack_valid         in    1      clk    persist acknowledge valid
+   pf_ack_tag           in    7      clk    tag of the write that is now persistent
+   ahb_hsel             in    1      hclk   AHB-Lite slave select
+   ahb_haddr            in    12     hclk   byte address
+   ahb_htrans           in    2      hclk   transfer type
+   ahb_hwrite           in    1      hclk   write when 1
+   ahb_hsize            in    3      hclk   transfer size, only 2 (word) is supported
+   ahb_hwdata           in    32     hclk   write data
+   ahb_hready           in    1      hclk   previous transfer done
+   ahb_hreadyout        out   1      hclk   this slave is ready
+   ahb_hresp            out   1      hclk   0 OKAY, 1 ERROR
+   ahb_hrdata           out   32     hclk   read data
+   scan_en              in    1      --     scan shift enable (0 in func)
+   test_mode            in    1      --     test mode, bypasses the reset synchronizers (0 in func)
+   scan_in              in    24     --     scan chain inputs
+   scan_out             out   24     --     scan chain outputs
+   ==================== ===== ====== ====== ===========================================================
+
+3 Commands, descriptors and completions
+========================================
+
+3.1 Host command
+----------------
+
+A command is accepted in a cycle with ``cmd_valid`` and ``cmd_ready`` both high. The block
+holds up to four commands and walks their chains one after another, in acceptance order.
+``cmd_ready`` is 0 while ``CTRL.ENABLE`` is 0, while the clk domain is in reset and during
+the drain window after it.
+
+.. table:: Command format (cmd_data)
+
+   ========= ============= =================================================================
+   Bits      Field         Meaning
+   ========= ============= =================================================================
+   63:0      CHAIN         byte address of the first descriptor; bits 3:0 are ignored
+   79:64     COMMAND_ID    returned in every completion of this command
+   127:80    --            ignored
+   ========= ============= =================================================================
+
+3.2 Descriptors
+---------------
+
+A descriptor is 16 bytes, little-endian, so descriptor i of a 64-byte media line is bits
+128i+127:128i of that line. Descriptors are read from media with ordinary read requests,
+a line at a time. The block may read descriptor lines ahead of the one it is decoding,
+beyond a link or the end of the chain, and discards what it does not use.
+
+.. table:: Descriptor format
+
+   ========= ============= =================================================================
+   Bits      Field         Meaning
+   ========= ============= =================================================================
+   63:0      ADDRESS       head: source buffer byte address; segment: destination byte
+                           address; link: byte address of the next descriptor (bits 3:0
+                           ignored)
+   95:64     LENGTH        head: total bytes of the transaction; segment: bytes of the
+                           segment; link: ignored
+   111:96    TAG           head: transaction tag, returned in the completion; otherwise
+                           ignored
+   113:112   KIND          0 head, 1 segment, 2 link, 3 reserved
+   114       LAST          head: last transaction of the chain; segment: last segment of
+                           the transaction; link: ignored
+   119:115   --            ignored
+   124:120   COUNT         head: number of segments, 1 to 16 (0 is an error); otherwise
+                           ignored
+   127:125   --            ignored
+   ========= ============= =================================================================
+
+A chain is a sequence of transactions. A transaction is one head followed by exactly
+COUNT segments. A link may stand anywhere, also between a head and its segments, and the
+walk goes on at its ADDRESS. The chain ends after the last segment of a transaction whose
+head has LAST set.
+
+The data of a transaction is taken in order from the source buffer. Segment j receives
+source bytes starting at source offset equal to the sum of the lengths of segments 0 to j-1.
+Destination segments may overlap each other and may share lines; each segment is handled
+on its own, in segment order.
+
+3.3 Checks
+----------
+
+Every descriptor of a transaction (its head, all its segments and the links between them)
+is read and checked before any media write of that transaction is issued. The checks, in
+the order in which they are applied, are listed in the following table.
+
+.. table:: Descriptor checks
+
+   ================================================================== ======= ==================
+   Condition                                                          STATUS  Chain
+   ================================================================== ======= ==================
+   a descriptor of KIND 3                                             1       ends
+   a segment where a head is expected, or a head where a segment is   1       ends
+   expected
+   head COUNT is 0 or above 16, or head LENGTH is 0                   1       ends
+   a segment LENGTH is 0                                              1       ends
+   LAST of segment j is not equal to (j = COUNT-1)                    1       ends
+   the segment lengths do not add up to the head LENGTH               1       ends
+   the log bound of section 5.5 exceeds LOG_SIZE - 1                  2       goes on
+   ================================================================== ======= ==================
+
+A transaction that fails a check issues no media write and gets a completion with that
+status, in its place in the completion order. After a STATUS 1 completion, the rest of the
+chain is not read, and the block goes on with the next command. The length sum is kept to
+33 bits, so it cannot wrap.
+
+3.4 Completions
+---------------
+
+Every transaction of a chain gets exactly one completion. Completions are returned in the
+order of the transactions, across commands too. An OK completion is returned only once the
+commit record of its transaction is persistent.
+
+.. table:: Completion format (cpl_data)
+
+   ========= ============= =================================================================
+   Bits      Field         Meaning
+   ========= ============= =================================================================
+   15:0      TAG           transaction tag of the head; 0 if no head was read
+   31:16     COMMAND_ID    from the command
+   35:32     STATUS        0 OK, 1 descriptor error, 2 log region too small
+   36        END           1 on the last completion of the command
+   63:37     --            0
+   ========= ============= =================================================================
+
+4 Media and persist ports
+=========================
+
+4.1 Reads
+---------
+
+A read request is accepted when ``mrq_valid`` and ``mrq_ready`` are both high. The media
+controller returns every accepted read exactly once, in request order, with
+``mrs_valid`` high for one cycle, the request's tag on ``mrs_tag`` and the line on
+``mrs_data``, at most MAX_READ_LATENCY cycles after acceptance and at most one return per
+cycle. ``mrs_*`` has no ready: the block issues a read only when it has room for the
+return. At most 64 reads are outstanding, and a read tag is not reused before its return.
+
+A read returns the line with the effect of every write accepted before it (the media
+controller orders accepted writes before later reads of the same line). The order in which
+the block issues descriptor, source and old-line reads is free, apart from rule R4 of
+section 6.
+
+4.2 Writes
+----------
+
+A write is accepted when ``mw_valid`` and ``mw_ready`` are both high. It writes the bytes of
+``mw_data`` whose ``mw_be`` bit is 1 into line ``mw_addr``. Log lines, record headers and
+commit records are written with all 64 byte enables set. Data writes have the byte enables of
+the part of the line that the segment covers, a single contiguous range. The tag is held by
+the write from its acceptance until its acknowledge, and is not presented again before that.
+
+4.3 Flush and acknowledge
+-------------------------
+
+``pf_flush`` high in a cycle asks the media controller to make persistent every write
+accepted in that cycle or earlier. The block raises ``pf_flush`` in every cycle that
+follows a cycle in which a write was accepted, so every accepted write is covered by the
+flush of the next cycle. The block may raise it at other times too.
+
+The media controller acknowledges every accepted write exactly once, with one
+``pf_ack_valid`` cycle carrying its tag, at most one acknowledge per cycle, no later than
+ACK_BOUND cycles after the first flush that covers the write. It may acknowledge earlier,
+before any flush, and in any order. An acknowledged write is persistent.
+
+At a power loss, every acknowledged write is persistent. A write that was accepted but not
+acknowledged may or may not be persistent, independently of the others. Writes to one line
+take effect in their acceptance order.
+
+5 Undo log
+==========
+
+5.1 Region
+----------
+
+The log is a circular region of LOG_SIZE lines starting at line address LOG_BASE (both in
+registers). A log position is an offset from 0 to LOG_SIZE-1, and position p is media
+line LOG_BASE + p. The head is the position of the next log line to be written, and the
+tail the first position still in use. Both start at 0 after ``rst_n`` and after a write to
+LOG_BASE or LOG_SIZE.
+
+5.2 Records
+-----------
+
+Each segment is cut into records of at most 64 destination lines, in address order. For a
+record of N lines starting at destination line D, the block reads the N old lines, writes
+them to log positions p to p+N-1 (modulo LOG_SIZE) in destination order, and then writes
+the record header to position p+N. The header is presented only after every old line of
+the record has been accepted. A record's data writes start only when every log write of the
+record, header included, is acknowledged (R1).
+
+Every record gets the next record sequence number, and every transaction that passes its
+checks gets the next transaction number. Both count from 0 after ``rst_n`` and wrap at
+2\ :sup:`32`.
+
+.. table:: Record header (one line, all fields little-endian)
+
+   ========= ============= =================================================================
+   Bytes     Field         Meaning
+   ========= ============= =================================================================
+   3:0       MAGIC         0x5347574C
+   7:4       SEQUENCE      record sequence number
+   11:8      TRANSACTION   transaction number
+   13:12     TAG           transaction tag
+   14        LINES         N, 1 to 64
+   15        --            0
+   23:16     LINE_ADDRESS  D, the first destination line address (58 bits, zero-extended)
+   59:24     --            0
+   63:60     CRC           CRC-32C of section 5.4
+   ========= ============= =================================================================
+
+5.3 Commit record
+-----------------
+
+When every data write of a transaction is acknowledged, and the commit record of the
+previous transaction is acknowledged, the block writes the transaction's commit record to
+the next log position. The commit records are thus written, and made persistent, in
+transaction order.
+
+.. table:: Commit record (one line)
+
+   ========= ============= =================================================================
+   Bytes     Field         Meaning
+   ========= ============= =================================================================
+   3:0       MAGIC         0x5347574D
+   7:4       RECORDS       number of records of the transaction
+   11:8      TRANSACTION   transaction number
+   13:12     TAG           transaction tag
+   59:14     --            0
+   63:60     CRC           CRC-32C of section 5.4
+   ========= ============= =================================================================
+
+When a commit record is acknowledged, the tail moves to the position of that commit
+record, so the newest commit record stays in the log and everything before it is free.
+
+5.4 CRC
+-------
+
+The CRC is CRC-32C (Castagnoli, reflected polynomial 0x82F63B78, initial value
+0xFFFFFFFF, final exclusive-or 0xFFFFFFFF, bytes taken least significant bit first), as
+used by iSCSI, so CRC-32C of the ASCII bytes "123456789" is 0xE3069283. For a header it runs
+over the N old lines in log order, byte 0 of each line first, and then over the 64 bytes of
+the header with bytes 63:60 set to 0. For a commit record it runs over the 64 bytes of the
+commit record with bytes 63:60 set to 0. The result is stored little-endian in bytes 63:60.
+
+5.5 Space
+---------
+
+A record needs N+1 log lines, and the last record of a transaction one more for the commit
+record. The block waits until the region has room for them. The head descriptor bounds the
+log lines of the whole transaction with LENGTH L and COUNT S by
+
+   B = D + floor(D / 64) + S + 1, where D = floor(L / 64) + 2S.
+
+A transaction with B > LOG_SIZE - 1 gets a STATUS 2 completion and writes nothing. Any
+transaction that passes this check can always complete, since space is only held by
+earlier transactions, which commit.
+
+5.6 Recovery
+------------
+
+Recovery software restores the media after a power loss as follows. It reads the log
+region and takes as valid every record header and commit record whose MAGIC and CRC are
+right. Let K be the highest TRANSACTION among valid commit records (none: every
+transaction is uncommitted). Every valid header whose TRANSACTION is above K (counted
+modulo 2\ :sup:`32` from the oldest) is undone, by writing its N old lines from the log back
+to lines D to D+N-1, in decreasing SEQUENCE order. Headers of transactions K or below are
+ignored. After recovery, every transaction is either wholly applied or wholly absent, and
+every transaction whose completion was returned is applied. The block itself never runs
+recovery. After ``rst_n`` the numbers restart at 0, so recovery must run, and the log region
+be cleared, before new traffic follows a reset.
+
+6 Ordering rules
+================
+
+The block keeps these rules at all times.
+
+- R1: no data write of a record is presented before every log write of that record,
+  header included, is acknowledged.
+- R2: the commit record of a transaction waits for the acknowledge of every data write of
+  the transaction and of the previous transaction's commit record. A completion waits for
+  the acknowledge of its commit record, and completions are returned in transaction order.
+- R3: a write tag is not presented again before its acknowledge. ``pf_flush`` is high in
+  every cycle that follows an accepted write.
+- R4: an old-line read of line X is not presented while an earlier transaction that covers
+  X has not yet had its write to X accepted, whether or not that write is staged.
+  Records of one transaction are not held against each other.
+- R5: a transaction whose log bound exceeds the region gets a STATUS 2 completion before
+  anything of it is written. A full log stalls the walk.
+- R6: after a power loss at any cycle and recovery as in section 5.6, every transaction is
+  wholly applied or wholly absent.
+
+Where requests meet on one line or resource, the outcome is as follows.
+
+.. table:: Outcomes where requests meet
+
+   ============================================ ==================================================
+   Case                                         Outcome
+   ============================================ ==================================================
+   two transactions write one line              the later one's old-line read is presented after
+                                                the earlier one's data write to that line is
+                                                accepted, so the later log holds the earlier data;
+                                                the line ends with the later data in the bytes
+                                                both cover
+   two segments of one transaction share a      each segment logs and writes the line with its own
+   line                                         byte enables, in segment order; the order of the
+                                                second segment's old-line read against the first
+                                                segment's data write is free
+   a segment's bytes overlap an earlier         the later segment's bytes win
+   segment's bytes in one transaction
+   acknowledge for a tag that no write holds    ignored
+   (stale, or during the drain window)
+   two acknowledges in consecutive cycles for   both taken; each frees its own write
+   writes of one record
+   read and write of one line outstanding       order of presentation is the only order the
+   together                                     block relies on; the media controller orders
+                                                accepted writes before later reads
+   ============================================ ==================================================
+
+7 Latency and throughput
+========================
+
+A registered acknowledge updates the fence state of its record in the next cycle. If an
+acknowledge presented in cycle n completes the fence of a record whose first data line is
+already staged, and no other write is waiting at the write port, the record's first data
+write is presented on ``mw_*`` in cycle n+6 or earlier, with ``mw_ready`` high.
+
+Independent aligned 4 KiB transactions keep the write port at least 90% busy
+(``mw_valid`` and ``mw_ready`` both high), with media read latency up to 32 cycles and the
+persist round trip at ACK_BOUND. Such a transaction costs 130 write cycles: 64 old lines,
+its header, 64 data lines and the commit record.
+
+The write port serves, in this order of priority: the commit record, data lines of
+fence-cleared records (oldest record first), and log lines and headers.
+
+8 Resets
+========
+
+Each reset is asserted asynchronously and released through a synchronizer in its own
+domain. Each must be held low for at least 16 clk cycles and 8 hclk cycles, whichever is
+longer (20 ns at the functional clocks). A reset of one domain alone leaves the other
+domain running.
+
+.. table:: Behaviour in and after each reset
+
+   ====================================== ===================================================
+   Case                                   Behaviour
+   ====================================== ===================================================
+   ``rst_n`` low                          ``cmd_ready``, ``cpl_valid``, ``mrq_valid``,
+                                          ``mw_valid`` and ``pf_flush`` are 0;
+                                          ``pf_ack_*`` and ``mrs_*`` are ignored; registers
+                                          return to their reset values; every command,
+                                          transaction and tag is dropped
+   first DRAIN_CYCLES cycles after        ``pf_flush`` is high in the first of them;
+   ``rst_n`` release                      acknowledges and read returns are ignored;
+                                          ``cmd_ready``, ``mrq_valid`` and ``mw_valid`` stay
+                                          0; STATUS.DRAIN is 1
+   AHB access while the clk domain is in  ERROR response; a write has no effect
+   reset, or one in flight when it starts
+   ``hresetn`` low                        ``ahb_hreadyout`` 1, ``ahb_hresp`` 0; registers
+                                          keep their values; the clk domain runs on
+   AHB access cut by ``hresetn``          no response; a write takes effect once or not at
+                                          all; never twice
+   first AHB access after either reset    served normally
+   ====================================== ===================================================
+
+Every clk-domain register is reset by ``rst_n`` only, so the clk logic never sees a
+register change that the AHB master did not request.
+
+9 Registers
+===========
+
+The registers are reached over AHB-Lite on hclk. Each access crosses to the clk domain and
+back, so ``ahb_hreadyout`` is low for several cycles. Only word transfers (``ahb_hsize``
+= 2) are supported. Any other size gets an ERROR response and has no effect.
+``ahb_haddr[1:0]`` is ignored. An address that is not listed reads 0 and ignores writes,
+with an OKAY response. The ERROR response takes two cycles, as AHB-Lite requires.
+
+.. table:: Register map
+
+   ======= ================ ===== ============= ==============================================
+   Offset  Name             Type  Reset         Fields
+   ======= ================ ===== ============= ==============================================
+   0x000   ID               RO    0x53475701    block identifier
+   0x004   CTRL             RW    0x00000001    [0] ENABLE: accept commands
+   0x008   STATUS           RO    --            [0] IDLE: no command or transaction open;
+                                                [1] LOG_STALL: the walk waits for log space;
+                                                [2] DRAIN: drain window after ``rst_n``
+   0x00C   WRITE_TAGS       RO    WRITE_TAGS    the parameter's value
+   0x010   LOG_BASE_LO      RW    0x00100000    LOG_BASE bits 31:0 (line address)
+   0x014   LOG_BASE_HI      RW    0x00000000    [25:0] LOG_BASE bits 57:32
+   0x018   LOG_SIZE         RW    0x00001000    log region size in lines
+   0x01C   LOG_HEAD         RO    0             head position
+   0x020   LOG_TAIL         RO    0             tail position
+   0x024   DONE_COUNT       RO    0             STATUS 0 completions returned (wraps)
+   0x028   ERROR_COUNT      RO    0             STATUS 1 and 2 completions returned (wraps)
+   0x030   TRACE_CTRL       RW    0             [2:0] SOURCE; [4] ARM: write 1 to start a
+                                                capture, reads 1 while armed
+   0x034   TRACE_MASK       RW    0             trigger mask on trace word bits 31:0
+   0x038   TRACE_MATCH      RW    0             trigger value on trace word bits 31:0
+   0x03C   TRACE_POST       RW    0             [7:0] words captured after the trigger word
+   0x040   TRACE_STATUS     RO    0             [0] ARMED; [1] TRIGGERED; [2] DONE;
+                                                [15:8] write index; [23:16] trigger index
+   0x044   TRACE_INDEX      RW    0             [7:0] word to read back
+   0x048   TRACE_DATA0      RO    --            bits 31:0 of the word at TRACE_INDEX
+   0x04C   TRACE_DATA1      RO    --            bits 63:32
+   0x050   TRACE_DATA2      RO    --            bits 95:64
+   0x054   TRACE_DATA3      RO    --            bits 127:96
+   0x060   --               --    0             reserved; reads 0
+   ======= ================ ===== ============= ==============================================
+
+Writes to LOG_BASE_LO, LOG_BASE_HI and LOG_SIZE take effect only while STATUS.IDLE is 1 and
+CTRL.ENABLE is 0; at other times they are ignored. A write that takes effect sets the head
+and tail to 0. Clearing CTRL.ENABLE stops the acceptance of commands; the transactions
+already accepted run to their completions.
+
+10 Trace
+========
+
+The trace captures a 128-bit word per clk cycle from the source that TRACE_CTRL.SOURCE
+selects into a 256-word buffer. Writing TRACE_CTRL with ARM set clears TRIGGERED and DONE,
+sets the write index to 0 and starts the capture: one word per cycle at the write index,
+which then increments and wraps at 256. The first captured word for which
+(word[31:0] & TRACE_MASK) = TRACE_MATCH is the trigger word; its index is kept as the
+trigger index and TRIGGERED is set. After TRACE_POST further words the capture stops,
+ARMED falls and DONE rises. Writing TRACE_INDEX while ARMED is 0 loads the word at that
+index into TRACE_DATA0 to TRACE_DATA3; while ARMED is 1 the data registers are not
+changed.
+
+Each source word holds pin events of one cycle, after a fixed delay.
+
+.. table:: Trace sources
+
+   ====== ================ ==========================================================================
+   Source Name             Word
+   ====== ================ ==========================================================================
+   0      write port       [0] write accepted; [7:1] its tag; [65:8] its address; [66] ``pf_flush``;
+                           [67] ``pf_ack_valid``; [74:68] ``pf_ack_tag``; others 0
+   1      read port        [0] read request accepted; [6:1] its tag; [64:7] its address;
+                           [65] ``mrs_valid``; [71:66] ``mrs_tag``; others 0
+   2      tracker          tracker state, listed in the specification
+   3      walker           walker state, listed in the specification
+   4..7   --               0 (source 4 is reserved)
+   ====== ================ ==========================================================================
