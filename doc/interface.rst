@@ -270,7 +270,10 @@ record of N lines starting at destination line D, the block reads the N old line
 them to log positions p to p+N-1 (modulo LOG_SIZE) in destination order, and then writes
 the record header to position p+N. The header is presented only after every old line of
 the record has been accepted. A record's data writes start only when every log write of the
-record, header included, is acknowledged (R1).
+record, header included, is acknowledged (R1). The data writes of a transaction are
+presented in record order: a record's first data write waits until every data write of the
+earlier records of the same transaction has been accepted. Without this, a later segment's
+bytes on a shared line could be overwritten by an earlier segment whose fence cleared late.
 
 Every record gets the next record sequence number, and every transaction that passes its
 checks gets the next transaction number. Both count from 0 after ``rst_n`` and wrap at
@@ -360,6 +363,7 @@ The block keeps these rules at all times.
 
 - R1: no data write of a record is presented before every log write of that record,
   header included, is acknowledged.
+- R1a: the data writes of one transaction are presented in record order (section 5.2).
 - R2: the commit record of a transaction waits for the acknowledge of every data write of
   the transaction and of the previous transaction's commit record. A completion waits for
   the acknowledge of its commit record, and completions are returned in transaction order.
@@ -438,13 +442,17 @@ domain running.
    ``rst_n`` release                      acknowledges and read returns are ignored;
                                           ``cmd_ready``, ``mrq_valid`` and ``mw_valid`` stay
                                           0; STATUS.DRAIN is 1
-   AHB access while the clk domain is in  ERROR response; a write has no effect
-   reset, or one in flight when it starts
+   AHB access while the clk domain is in  ERROR response; a write has no effect. An access
+   reset, or one in flight when it starts that starts less than 6 hclk cycles before the
+                                          clk domain leaves reset may instead be served
    ``hresetn`` low                        ``ahb_hreadyout`` 1, ``ahb_hresp`` 0; registers
                                           keep their values; the clk domain runs on
    AHB access cut by ``hresetn``          no response; a write takes effect once or not at
                                           all; never twice
-   first AHB access after either reset    served normally
+   first AHB access after either reset    served normally; after ``hresetn`` the slave
+                                          takes its first address phase at the third rising
+                                          edge of hclk after ``hresetn`` rises, and ignores
+                                          transfers before it
    ====================================== ===================================================
 
 Every clk-domain register is reset by ``rst_n`` only, so the clk logic never sees a

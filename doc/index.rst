@@ -1,0 +1,11 @@
+==========================================
+Pinhel-SGW
+==========================================
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   integration
+   design_review
