@@ -117,6 +117,11 @@ keeps each rule and how.
      - The tracker counts the outstanding log writes of each record and clears its fence
        when the count reaches zero. The write-port arbiter offers data only from
        fence-cleared records.
+   * - R1a
+     - The data writes of one transaction are presented in record order.
+     - The write port takes data lines from staging in record order, and a record's data
+       starts only after the earlier records of its transaction have had every data write
+       accepted. The model check of section 4 found this rule missing from the plan.
    * - R2
      - The commit record waits for the acknowledges of the transaction's data writes and
        of the previous commit record. The completion waits for the commit record.
