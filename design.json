@@ -16,6 +16,8 @@
     "rtl/sgw_log_builder.sv",
     "rtl/sgw_walker.sv",
     "rtl/sgw_read_port.sv",
+    "rtl/sgw_out_buffer.sv",
+    "rtl/sgw_completion.sv",
     "rtl/pinhel_sgw.sv"
   ],
   "inc": [],

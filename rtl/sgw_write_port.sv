@@ -1,0 +1,448 @@
+// ============================================================================
+// sgw_write_port.sv
+// Media write arbiter, line gather and output stage
+// ============================================================================
+
+module sgw_write_port #(
+  parameter int RECORD_SLOTS = 8
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  // configuration
+  input  logic [57:0]                       cfg_log_base,
+  input  logic [31:0]                       cfg_log_size,
+  input  logic                              cfg_log_restart,
+  // record table
+  input  logic [RECORD_SLOTS-1:0]           rec_valid,
+  input  logic [RECORD_SLOTS-1:0][57:0]     rec_line,
+  input  logic [RECORD_SLOTS-1:0][6:0]      rec_lines,
+  input  logic [RECORD_SLOTS-1:0][15:0]     rec_tag,
+  input  logic [RECORD_SLOTS-1:0]           rec_last,
+  input  logic [RECORD_SLOTS-1:0][5:0]      rec_first_byte,
+  input  logic [RECORD_SLOTS-1:0][5:0]      rec_last_byte,
+  input  logic [RECORD_SLOTS-1:0][5:0]      rec_next_slot,
+  input  logic [RECORD_SLOTS-1:0][6:0]      rec_issued,
+  input  logic [RECORD_SLOTS-1:0]           data_ready,
+  input  logic [$clog2(RECORD_SLOTS)-1:0]   oldest,
+  // write tags
+  input  logic                              tag_valid,
+  input  logic [6:0]                        tag_value,
+  output logic                              grant_valid,
+  output logic [1:0]                        grant_kind,
+  output logic [$clog2(RECORD_SLOTS)-1:0]   grant_rec,
+  output logic                              accept_valid,
+  output logic [1:0]                        accept_kind,
+  output logic [$clog2(RECORD_SLOTS)-1:0]   accept_rec,
+  // log builder
+  input  logic                              logbuf_written,
+  input  logic                              header_valid,
+  input  logic [31:0]                       header_crc,
+  output logic                              header_pop,
+  input  logic                              commit_valid,
+  input  logic [31:0]                       commit_position,
+  input  logic [31:0]                       commit_records,
+  input  logic [31:0]                       commit_txn,
+  input  logic [15:0]                       commit_tag,
+  input  logic [31:0]                       commit_crc,
+  output logic                              commit_grant,
+  // buffer space returned to the walker
+  output logic                              logbuf_freed,
+  output logic                              stage_reclaim,
+  // staging and log buffer read ports
+  output logic                              stage_rd_en,
+  output logic [5:0]                        stage_rd_addr,
+  input  logic [7:0][63:0]                  stage_rd_data,
+  output logic                              logbuf_rd_en,
+  output logic [5:0]                        logbuf_rd_addr,
+  input  logic [7:0][63:0]                  logbuf_rd_data,
+  // media write pins
+  input  logic                              mw_ready,
+  output logic                              mw_valid,
+  output logic [57:0]                       mw_addr,
+  output logic [6:0]                        mw_tag,
+  output logic [511:0]                      mw_data,
+  output logic [63:0]                       mw_be,
+  // trace source 0
+  input  logic                              pf_flush,
+  input  logic                              pf_ack_valid,
+  input  logic [6:0]                        pf_ack_tag,
+  output logic [127:0]                      trace_word
+);
+
+  localparam int RS = RECORD_SLOTS;
+  localparam int RW = $clog2(RECORD_SLOTS);
+
+  localparam logic [1:0] KIND_LOG    = 2'd0;
+  localparam logic [1:0] KIND_HEADER = 2'd1;
+  localparam logic [1:0] KIND_DATA   = 2'd2;
+  localparam logic [1:0] KIND_COMMIT = 2'd3;
+
+  localparam logic [31:0] HEADER_MAGIC = 32'h5347574C;
+  localparam logic [31:0] COMMIT_MAGIC = 32'h5347574D;
+
+  // ==========================================================================
+  // Log sequencer
+  // ==========================================================================
+
+  logic [RW-1:0] log_rec;
+  logic [6:0]    log_index;
+  logic [31:0]   log_position;
+  logic [31:0]   log_size_m1;
+  logic          log_skip;
+  logic [6:0]    logbuf_count;
+  logic [5:0]    logbuf_rd_ptr;
+  logic [31:0]   header_sequence;
+  logic [31:0]   header_txn;
+  logic          log_line_ready;
+  logic          log_header_ready;
+  logic          log_ready;
+  logic          log_at_end;
+
+  assign log_at_end       = (log_position == log_size_m1);
+  assign log_line_ready   = rec_valid[log_rec] && !log_skip && (log_index != rec_lines[log_rec]) &&
+                            (logbuf_count != '0);
+  assign log_header_ready = rec_valid[log_rec] && !log_skip && (log_index == rec_lines[log_rec]) &&
+                            header_valid;
+  assign log_ready        = log_line_ready || log_header_ready;
+
+  // ==========================================================================
+  // Data candidate, oldest record first
+  // ==========================================================================
+
+  logic [2*RS-1:0] ready_twice;
+  logic [RS-1:0]   ready_rotated;
+  logic            data_any;
+  logic [RW-1:0]   data_offset;
+  logic [RW-1:0]   data_rec;
+
+  assign ready_twice   = {data_ready, data_ready};
+  assign ready_rotated = ready_twice[{1'b0, oldest} +: RS];
+  assign data_any      = |data_ready;
+
+  always_comb begin
+    data_offset = '0;
+    for (int r = RS - 1; r >= 0; r--) begin
+      if (ready_rotated[r]) begin
+        data_offset = RW'(r);
+      end
+    end
+  end
+
+  assign data_rec = oldest + data_offset;
+
+  // ==========================================================================
+  // Arbitration: commit, then data, then log
+  // ==========================================================================
+
+  logic out_space;
+  logic can_grant;
+  logic take_commit;
+  logic take_data;
+  logic take_log;
+
+  assign can_grant   = tag_valid && out_space;
+  assign take_commit = can_grant && commit_valid;
+  assign take_data   = can_grant && !commit_valid && data_any;
+  assign take_log    = can_grant && !commit_valid && !data_any && log_ready;
+
+  assign grant_valid  = take_commit || take_data || take_log;
+  assign grant_kind   = take_commit ? KIND_COMMIT :
+                        take_data   ? KIND_DATA   :
+                        log_header_ready ? KIND_HEADER : KIND_LOG;
+  assign grant_rec    = take_data ? data_rec : log_rec;
+  assign commit_grant = take_commit;
+  assign header_pop   = take_log && log_header_ready;
+  assign logbuf_freed = take_log && !log_header_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_rec         <= '0;
+      log_index       <= '0;
+      log_position    <= '0;
+      log_skip        <= 1'b0;
+      logbuf_count    <= '0;
+      logbuf_rd_ptr   <= '0;
+      header_sequence <= '0;
+      header_txn      <= '0;
+      log_size_m1     <= '0;
+    end else begin
+      log_size_m1  <= cfg_log_size - 1'b1;
+      logbuf_count <= logbuf_count + 7'(logbuf_written) - 7'(logbuf_freed);
+      if (logbuf_freed) begin
+        logbuf_rd_ptr <= logbuf_rd_ptr + 1'b1;
+      end
+      if (cfg_log_restart) begin
+        log_position <= '0;
+      end else if (take_log || log_skip) begin
+        log_position <= log_at_end ? '0 : log_position + 1'b1;
+      end
+      if (take_log && log_header_ready) begin
+        log_index       <= '0;
+        log_rec         <= log_rec + 1'b1;
+        log_skip        <= rec_last[log_rec];
+        header_sequence <= header_sequence + 1'b1;
+        if (rec_last[log_rec]) begin
+          header_txn <= header_txn + 1'b1;
+        end
+      end else begin
+        log_skip <= 1'b0;
+        if (take_log) begin
+          log_index <= log_index + 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Grant register (staging and log buffer read address)
+  // ==========================================================================
+
+  logic          g_valid;
+  logic [1:0]    g_kind;
+  logic [RW-1:0] g_rec;
+  logic [6:0]    g_tag;
+  logic [5:0]    g_stage_slot;
+  logic [5:0]    g_logbuf_slot;
+  logic [57:0]   g_base;
+  logic [31:0]   g_offset;
+  logic [6:0]    g_index;
+  logic [6:0]    g_lines;
+  logic [5:0]    g_first_byte;
+  logic [5:0]    g_last_byte;
+  logic [31:0]   g_word1;
+  logic [31:0]   g_word2;
+  logic [15:0]   g_txn_tag;
+  logic [57:0]   g_dest_line;
+  logic [31:0]   g_crc;
+  logic          g_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      g_valid <= 1'b0;
+    end else begin
+      g_valid <= grant_valid;
+    end
+  end
+
+  sgw_clock_gate u_grant_gate (
+    .clk       (clk),
+    .enable    (grant_valid),
+    .scan_en   (scan_en),
+    .gated_clk (g_clk)
+  );
+
+  always_ff @(posedge g_clk) begin
+    g_kind        <= grant_kind;
+    g_rec         <= grant_rec;
+    g_tag         <= tag_value;
+    g_stage_slot  <= rec_next_slot[data_rec];
+    g_logbuf_slot <= logbuf_rd_ptr;
+    g_base        <= take_data ? rec_line[data_rec] : cfg_log_base;
+    g_offset      <= take_data   ? 32'(rec_issued[data_rec]) :
+                     take_commit ? commit_position : log_position;
+    g_index       <= rec_issued[data_rec];
+    g_lines       <= take_data ? rec_lines[data_rec] : rec_lines[log_rec];
+    g_first_byte  <= rec_first_byte[data_rec];
+    g_last_byte   <= rec_last_byte[data_rec];
+    g_word1       <= take_commit ? commit_records : header_sequence;
+    g_word2       <= take_commit ? commit_txn : header_txn;
+    g_txn_tag     <= take_commit ? commit_tag : rec_tag[log_rec];
+    g_dest_line   <= rec_line[log_rec];
+    g_crc         <= take_commit ? commit_crc : header_crc;
+  end
+
+  assign stage_rd_en    = g_valid && (g_kind == KIND_DATA);
+  assign stage_rd_addr  = g_stage_slot;
+  assign logbuf_rd_en   = g_valid && (g_kind == KIND_LOG);
+  assign logbuf_rd_addr = g_logbuf_slot;
+
+  // Staging slots are reclaimed in allocation order, so a record written
+  // ahead of an older one frees its slots only when the older one is read.
+  logic [63:0] slot_read;
+  logic [5:0]  reclaim_ptr;
+
+  assign stage_reclaim = slot_read[reclaim_ptr];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_read   <= '0;
+      reclaim_ptr <= '0;
+    end else begin
+      for (int s = 0; s < 64; s++) begin
+        if (stage_rd_en && (g_stage_slot == 6'(s))) begin
+          slot_read[s] <= 1'b1;
+        end else if (stage_reclaim && (reclaim_ptr == 6'(s))) begin
+          slot_read[s] <= 1'b0;
+        end
+      end
+      if (stage_reclaim) begin
+        reclaim_ptr <= reclaim_ptr + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 4: address, byte enables and synthesized lines
+  // ==========================================================================
+
+  logic           s4_valid;
+  logic [1:0]     s4_kind;
+  logic [RW-1:0]  s4_rec;
+  logic [6:0]     s4_tag;
+  logic [57:0]    s4_addr;
+  logic [63:0]    s4_be;
+  logic [3:0][63:0] s4_synth;
+  logic           s4_clk;
+  logic [63:0]    first_mask;
+  logic [63:0]    last_mask;
+  logic           g_first;
+  logic           g_final;
+  logic [3:0][63:0] synth_lanes;
+  logic           g_is_commit;
+
+  assign g_first     = (g_index == 7'd0);
+  assign g_final     = (g_index == g_lines - 7'd1);
+  assign g_is_commit = (g_kind == KIND_COMMIT);
+
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      first_mask[b] = !g_first || (6'(b) >= g_first_byte);
+      last_mask[b]  = !g_final || (6'(b) <= g_last_byte);
+    end
+  end
+
+  // Synthesized lanes 0, 1, 2 and 7 of header and commit records
+  always_comb begin
+    synth_lanes[0] = {g_word1, g_is_commit ? COMMIT_MAGIC : HEADER_MAGIC};
+    synth_lanes[1] = {8'd0, g_is_commit ? 8'd0 : {1'b0, g_lines}, g_txn_tag, g_word2};
+    synth_lanes[2] = g_is_commit ? 64'd0 : {6'd0, g_dest_line};
+    synth_lanes[3] = {g_crc, 32'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= g_valid;
+    end
+  end
+
+  sgw_clock_gate u_s4_gate (
+    .clk       (clk),
+    .enable    (g_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_kind  <= g_kind;
+    s4_rec   <= g_rec;
+    s4_tag   <= g_tag;
+    s4_addr  <= g_base + 58'(g_offset);
+    s4_be    <= (g_kind == KIND_DATA) ? (first_mask & last_mask) : '1;
+    s4_synth <= synth_lanes;
+  end
+
+  // ==========================================================================
+  // Stage 5: lane registers beside each macro pair
+  // ==========================================================================
+
+  logic             l5_valid;
+  logic [1:0]       l5_kind;
+  logic [RW-1:0]    l5_rec;
+  logic [6:0]       l5_tag;
+  logic [57:0]      l5_addr;
+  logic [63:0]      l5_be;
+  logic [7:0][63:0] l5_data;
+  logic [7:0][63:0] gather;
+  logic             l5_clk;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      case (s4_kind)
+        KIND_DATA: gather[k] = stage_rd_data[k];
+        KIND_LOG:  gather[k] = logbuf_rd_data[k];
+        default:   gather[k] = '0;
+      endcase
+    end
+    if (s4_kind[0]) begin
+      gather[0] = s4_synth[0];
+      gather[1] = s4_synth[1];
+      gather[2] = s4_synth[2];
+      gather[7] = s4_synth[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l5_valid <= 1'b0;
+    end else begin
+      l5_valid <= s4_valid;
+    end
+  end
+
+  sgw_clock_gate u_l5_gate (
+    .clk       (clk),
+    .enable    (s4_valid),
+    .scan_en   (scan_en),
+    .gated_clk (l5_clk)
+  );
+
+  always_ff @(posedge l5_clk) begin
+    l5_kind <= s4_kind;
+    l5_rec  <= s4_rec;
+    l5_tag  <= s4_tag;
+    l5_addr <= s4_addr;
+    l5_be   <= s4_be;
+    l5_data <= gather;
+  end
+
+  // ==========================================================================
+  // Output stage at the pins
+  // ==========================================================================
+
+  logic [RW+1:0] accepted_side;
+
+  sgw_out_buffer #(
+    .WIDTH (58 + 7 + 512 + 64),
+    .SIDE  (RW + 2),
+    .DEPTH (4)
+  ) u_out (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .reserve       (grant_valid),
+    .has_space     (out_space),
+    .push_valid    (l5_valid),
+    .push_data     ({l5_addr, l5_tag, l5_data, l5_be}),
+    .push_side     ({l5_kind, l5_rec}),
+    .port_ready    (mw_ready),
+    .port_valid    (mw_valid),
+    .port_data     ({mw_addr, mw_tag, mw_data, mw_be}),
+    .accepted      (accept_valid),
+    .accepted_side (accepted_side)
+  );
+
+  assign accept_kind = accepted_side[RW +: 2];
+  assign accept_rec  = accepted_side[RW-1:0];
+
+  // ==========================================================================
+  // Trace source 0
+  // ==========================================================================
+
+  logic [6:0]  presented_tag;
+  logic [57:0] presented_addr;
+  logic        flush_d;
+
+  always_ff @(posedge clk) begin
+    presented_tag  <= mw_tag;
+    presented_addr <= mw_addr;
+    flush_d        <= pf_flush;
+  end
+
+  always_ff @(posedge clk) begin
+    trace_word <= {53'd0, pf_ack_tag, pf_ack_valid, flush_d, presented_addr, presented_tag, accept_valid};
+  end
+
+endmodule

@@ -1,0 +1,324 @@
+# ============================================================================
+# check_floorplan.tcl
+# Placed design against the floorplan and scan targets
+# ============================================================================
+
+# Run from the project root: openroad -no_init -exit scripts/check_floorplan.tcl
+# CHECK_ODB names another placed database.
+
+set settings [file join [file dirname [info script]] .. flow settings.tcl]
+if {![file exists $settings]} { error "missing input: $settings" }
+source $settings
+
+set odb_file  [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/6_detail_place.odb"}]
+set netlist   $build_dir/1_synth.v
+set sync_file $build_dir/1_synth_sync.txt
+foreach input [list $odb_file $netlist $sync_file] {
+  if {![file exists $input]} { error "missing input: $input" }
+}
+
+read_db $odb_file
+set block [ord::get_db_block]
+set db    [ord::get_db]
+if {$block eq "NULL"} { error "no block in $odb_file" }
+
+proc um {value} { ord::dbu_to_microns $value }
+proc plain {name} { string map {\\ {}} $name }
+
+set failures 0
+proc result {ok what} {
+  global failures
+  if {!$ok} { incr failures }
+  puts [format "%-4s %s" [expr {$ok ? "PASS" : "FAIL"}] $what]
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set width  [um [$die dx]]
+set height [um [$die dy]]
+set x0 [um [$core xMin]]
+set y0 [um [$core yMin]]
+set x1 [um [$core xMax]]
+set y1 [um [$core yMax]]
+set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+
+set macros {}
+set cells  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+}
+
+# ============================================================================
+# Outline and utilization
+# ============================================================================
+
+result [expr {abs($width / $height - $aspect) < 0.01 * $aspect && $width > $height}] \
+  [format "outline %.3f x %.3f um, aspect %.3f, long edges north and south" $width $height [expr {$width / $height}]]
+
+# Starting utilization from the synthesized netlist, each flop outside the
+# synchronizers at the area of its scan twin, against the placed core
+set sync_flops [split [string trim [read [open $sync_file]]] \n]
+set handle [open $netlist]
+set text [read $handle]
+close $handle
+set synth_area 0.0
+set synth_cells 0
+foreach {line type name} [regexp -all -inline -line {^\s+([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s+\($} $text] {
+  set master [$db findMaster $type]
+  if {$master eq "NULL"} { error "netlist cell $type of $name is not in the database's libraries" }
+  set base [regsub {_ASAP7_75t_.*$} $type ""]
+  if {[dict exists $scan_twin $base] && [string trimleft $name \\] ni $sync_flops} {
+    set master [$db findMaster [string map [list $base [dict get $scan_twin $base]] $type]]
+  }
+  set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr synth_cells
+}
+if {!$synth_cells} { error "no cell instances read from $netlist" }
+set start_util [expr {$synth_area / $core_area}]
+result [expr {abs($start_util - $utilization) < 0.005 && $utilization == 0.46}] \
+  [format "starting utilization %.1f%% (%d cells, %.0f um2 with macros and scan flops), target 46%%" \
+    [expr {100 * $start_util}] $synth_cells $synth_area]
+
+set placed_area 0.0
+foreach inst $cells {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set placed_area [expr {$placed_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+}
+foreach inst $macros {
+  set placed_area [expr {$placed_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+}
+puts [format "INFO placed utilization %.1f%% after repair" [expr {100 * $placed_area / $core_area}]]
+
+# ============================================================================
+# Macros: count, orientation, lanes, keep-outs
+# ============================================================================
+
+proc macro_of {wrapper} {
+  global macros
+  set found [lsearch -all -inline -glob [lmap inst $macros { $inst getName }] "${wrapper}?u_macro"]
+  if {[llength $found] != 1} { error "expected one macro in $wrapper, found [llength $found]" }
+  [ord::get_db_block] findInst [lindex $found 0]
+}
+
+result [expr {[llength $macros] == 21}] "21 macros placed ([llength $macros] found)"
+
+set wrong {}
+foreach inst $macros {
+  set wrapper [regsub {.u_macro$} [$inst getName] ""]
+  set want ""
+  dict for {pattern orient} $macro_orient {
+    if {$want eq "" && [string match $pattern $wrapper]} { set want $orient }
+  }
+  if {[$inst getOrient] ne $want || ![$inst isFixed]} { lappend wrong "$wrapper [$inst getOrient]" }
+}
+result [expr {![llength $wrong]}] "macro orientations as set and fixed [join $wrong {, }]"
+
+set lane_edges [list $x0]
+set lane_ok 1
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set stage  [[macro_of u_stage_ram_$lane] getBBox]
+  set logbuf [[macro_of u_logbuf_ram_$lane] getBBox]
+  if {[$logbuf xMin] != [$stage xMin] || [$logbuf yMin] < [$stage yMax] ||
+      [um [$stage xMin]] <= [lindex $lane_edges end]} { set lane_ok 0 }
+  lappend lane_edges [um [$stage xMax]]
+}
+result $lane_ok "lanes 0 to 7 west to east, log buffer stacked on staging in each column"
+
+set centre [expr {$width / 2}]
+set prefetch_ok 1
+foreach index {0 1} {
+  set box [[macro_of u_prefetch_ram_$index] getBBox]
+  if {[um [$box xMax]] > $centre || [um [$box yMin]] < $y1 - 38.0} { set prefetch_ok 0 }
+}
+result $prefetch_ok "prefetch macros in the north band west of the centre"
+
+set east_ok 1
+foreach wrapper {u_txn_ram u_trace_ram_0 u_trace_ram_1} {
+  if {[um [[[macro_of $wrapper] getBBox] xMin]] < $x1 - $east_column} { set east_ok 0 }
+}
+result $east_ok "table and trace macros in the east column"
+
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set illegal {}
+foreach inst $macros {
+  lassign [$inst getOrigin] x y
+  set box [$inst getBBox]
+  if {$x % $grid || $y % $grid || [um [$box xMin]] < $x0 || [um [$box yMin]] < $y0 ||
+      [um [$box xMax]] > $x1 || [um [$box yMax]] > $y1} { lappend illegal [$inst getName] }
+}
+result [expr {![llength $illegal]}] "macros on the manufacturing grid inside the core [join $illegal {, }]"
+
+# Keep-outs: the halo round each macro and every gap under the minimum channel
+# between macros or between a macro and the core edge hold no standard cell.
+set keepouts {}
+set boxes [lmap inst $macros {
+  set box [$inst getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}]
+foreach box $boxes {
+  lassign $box left bottom right top
+  lappend keepouts [list [expr {$left - $macro_halo}] [expr {$bottom - $macro_halo}] \
+    [expr {$right + $macro_halo}] [expr {$top + $macro_halo}] "halo"]
+  foreach other [concat $boxes [list [list -1e9 -1e9 $x0 1e9] [list $x1 -1e9 1e9 1e9] \
+                                     [list -1e9 -1e9 1e9 $y0] [list -1e9 $y1 1e9 1e9]]] {
+    lassign $other o_left o_bottom o_right o_top
+    set low  [expr {max($bottom, $o_bottom)}]
+    set high [expr {min($top, $o_top)}]
+    if {$high > $low && $o_left >= $right && $o_left - $right < $min_channel} {
+      lappend keepouts [list $right $low $o_left $high "gap"]
+    }
+    if {$high > $low && $left >= $o_right && $left - $o_right < $min_channel} {
+      lappend keepouts [list $o_right $low $left $high "gap"]
+    }
+    set low  [expr {max($left, $o_left)}]
+    set high [expr {min($right, $o_right)}]
+    if {$high > $low && $o_bottom >= $top && $o_bottom - $top < $min_channel} {
+      lappend keepouts [list $low $top $high $o_bottom "gap"]
+    }
+    if {$high > $low && $bottom >= $o_top && $bottom - $o_top < $min_channel} {
+      lappend keepouts [list $low $o_top $high $bottom "gap"]
+    }
+  }
+}
+set intruders {}
+foreach inst $cells {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set left [um [$box xMin]]; set bottom [um [$box yMin]]
+  set right [um [$box xMax]]; set top [um [$box yMax]]
+  foreach keepout $keepouts {
+    lassign $keepout k_left k_bottom k_right k_top kind
+    if {$left < $k_right - 1e-4 && $right > $k_left + 1e-4 && $bottom < $k_top - 1e-4 && $top > $k_bottom + 1e-4} {
+      lappend intruders "[$inst getName] ($kind)"
+      break
+    }
+  }
+}
+result [expr {![llength $intruders]}] [format "no cell in a %.1f um halo or a gap under %.1f um (%d found) %s" \
+  $macro_halo $min_channel [llength $intruders] [lrange $intruders 0 4]]
+
+set unplaced [llength [lmap inst $cells { if {[$inst isPlaced]} continue; $inst }]]
+result [expr {!$unplaced}] "every cell placed ($unplaced not)"
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} { error "pin $name missing or unplaced" }
+  set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] \
+    [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+}
+
+proc edge_of {x y} {
+  global width height
+  set distances [list north [expr {$height - $y}] south $y east [expr {$width - $x}] west $x]
+  lindex [lsort -real -stride 2 -index 1 $distances] 0
+}
+
+set sides {
+  north {cmd_* cpl_* clk rst_n}
+  south {mrq_* mrs_* mw_*}
+  east  {pf_*}
+  west  {ahb_* hclk hresetn scan_* test_mode}
+}
+set misplaced {}
+set high_layer {}
+set count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set want ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns { if {[string match $pattern $name]} { set want $side } }
+  }
+  lassign [pin_box $name] x y layer
+  if {$want eq "" || [edge_of $x $y] ne $want} { lappend misplaced "$name ([edge_of $x $y])" }
+  if {[string match pf_* $name] && hypot($width - $x, $y) > $persist_corner} { lappend misplaced "$name (corner)" }
+  if {[scan $layer M%d] > 7} { lappend high_layer $name }
+  incr count
+}
+result [expr {![llength $misplaced]}] "$count signal pins on their edges, persist within $persist_corner um of the south-east corner [lrange $misplaced 0 5]"
+
+set off_lane {}
+foreach name [lmap bterm [$block getBTerms] { $bterm getName }] {
+  if {![regexp {^(mrs_data|mw_data|mw_be)\[([0-9]+)\]$} $name -> bus bit]} continue
+  set lane [expr {$bus eq "mw_be" ? $bit / 8 : $bit / 64}]
+  set x [lindex [pin_box $name] 0]
+  if {$x < [lindex $lane_edges $lane] || $x > [lindex $lane_edges [expr {$lane + 1}]]} { lappend off_lane $name }
+}
+result [expr {![llength $off_lane]}] "line data and byte enables under their lane columns [lrange $off_lane 0 5]"
+
+set clock_x [lindex [pin_box clk] 0]
+result [expr {abs($clock_x - $centre) < 5.0}] [format "clk at the north centre (%.2f um off)" [expr {$clock_x - $centre}]]
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+result [expr {![llength $high_layer]}] "no signal pin above M7 [lrange $high_layer 0 5]"
+result [expr {[lindex $signal_layers end] eq "M7" && [lindex $clock_layers end] eq "M7"}] \
+  "flow routes signals and clocks up to [lindex $signal_layers end]"
+
+set high_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[scan [[$shape getTechLayer] getName] M%d] > 7} { lappend high_wires [$net getName]; break }
+  }
+}
+result [expr {![llength $high_wires]}] "no signal wire above M7 [lrange $high_wires 0 5]"
+
+set supply_pins {}
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  set layers {}
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+    }
+  }
+  if {[lsort -unique $layers] ne "M9"} { lappend supply_pins "$net on [lsort -unique $layers]" }
+}
+result [expr {![llength $supply_pins]}] "supply pins on M9 only [join $supply_pins {, }]"
+
+# ============================================================================
+# Scan and threshold voltage
+# ============================================================================
+
+set plain_flops {}
+set scan_flops 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {[string match SDFH* [$master getName]]} { incr scan_flops; continue }
+  if {[plain [$inst getName]] ni $sync_flops} { lappend plain_flops [$inst getName] }
+}
+result [expr {![llength $plain_flops] && $scan_flops > 0}] \
+  "$scan_flops scan flops, only the [llength $sync_flops] synchronizer flops without scan [lrange $plain_flops 0 4]"
+puts "NOT CHECKED chain count and length: the chains are stitched after placement"
+
+set vt_count {L 0 R 0 SL 0}
+foreach inst $cells {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt] &&
+      ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    dict incr vt_count $vt
+  }
+}
+set slvt [expr {100.0 * [dict get $vt_count SL] / [tcl::mathop::+ {*}[dict values $vt_count]]}]
+result [expr {$slvt <= 32.0}] [format "SLVT %.1f%% of cells, at most 32%%" $slvt]
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"

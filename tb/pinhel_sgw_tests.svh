@@ -1,0 +1,984 @@
+// ============================================================================
+// pinhel_sgw_tests.svh
+// Test scenarios of the top-level testbench
+// ============================================================================
+
+  // ==========================================================================
+  // workload: sustained independent aligned 4 KiB transactions
+  // ==========================================================================
+
+  task automatic test_workload();
+    sgw_chain_writer c;
+    addr_t           chains [$];
+    int              commands;
+    int              per_command;
+    longint          total_writes;
+    longint          start;
+    real             busy;
+
+    commands    = 4;
+    per_command = 12;
+    junk_inputs = 1'b0;
+    link_pct    = 10;
+    set_traffic(100, 100, 100, 8, 32, ACK_BOUND, ACK_BOUND);
+    start_run(30.0);
+
+    for (int m = 0; m < commands; m++) begin
+      c = new_chain();
+      chains.push_back(c.position);
+      for (int t = 0; t < per_command; t++) begin
+        addr_t       dsts [$];
+        int unsigned lens [$];
+        dsts.push_back(new_destination(4096, 0));
+        lens.push_back(4096);
+        c.transaction(new_source(4096, 0), 16'(rng.next()), dsts, lens, t == per_command - 1);
+      end
+    end
+
+    total_writes     = 130 * commands * per_command;
+    busy_start_count = writes_total + total_writes / 5;
+    busy_end_count   = writes_total + total_writes * 4 / 5;
+    start            = cycle;
+    foreach (chains[m]) issue(chains[m], next_command_id());
+    wait_quiet(100000);
+    check_final();
+    check_log_pointers();
+
+    if (busy_start_cycle < 0 || busy_end_cycle <= busy_start_cycle) begin
+      fail("workload: no steady-state window");
+    end else begin
+      busy = 100.0 * real'(busy_end_count - busy_start_count) / real'(busy_end_cycle - busy_start_cycle);
+      $display("FIGURE write_port_busy_pct %0.1f", busy);
+      $display("FIGURE cycles %0d", cycle - start);
+      if (busy < 90.0) $display("note: write port busy %0.1f%% is below the 90%% target", busy);
+    end
+  endtask
+
+  // ==========================================================================
+  // unaligned: segments sharing lines, links anywhere, overlapping segments
+  // ==========================================================================
+
+  task automatic test_unaligned();
+    sgw_chain_writer c;
+    addr_t           first;
+    addr_t           base;
+    addr_t           source;
+    addr_t           dsts [$];
+    int unsigned     lens [$];
+
+    link_pct      = 40;
+    crash_every   = 3;
+    crash_subset  = 1'b1;
+    set_traffic(80, 70, 70, 1, 32, 4, 60);
+    start_run(30.0);
+
+    // The chain starts with a link
+    c     = new_chain();
+    first = c.position;
+    c.link_to(c.new_block());
+
+    // Segments of 100, 30 and 200 bytes sharing lines, destination mid-line
+    base = new_destination(512, 0);
+    dsts = '{base + 64'h10, base + 64'h74, base + 64'h92};
+    lens = '{100, 30, 200};
+    c.transaction(new_source(330, 43), 16'h0A01, dsts, lens, 1'b0);
+
+    // Links between a head and its segments, one of them pointing at another link
+    base   = new_destination(256, 0);
+    source = new_source(96, 7);
+    c.put(make_head(source, 96, 16'h0A02, 2, 1'b0));
+    c.link_to(c.new_block());
+    c.link_to(c.new_block());
+    c.put(make_segment(base + 64'h21, 40, 1'b0));
+    c.link_to(c.new_block());
+    c.put(make_segment(base + 64'h9, 56, 1'b1));
+
+    // Overlapping segments: the later segment's bytes win
+    base = new_destination(640, 0);
+    dsts = '{base + 64'h5, base + 64'h40, base + 64'h100, base + 64'h20};
+    lens = '{300, 50, 10, 200};
+    c.transaction(new_source(560, 19), 16'h0A03, dsts, lens, 1'b0);
+
+    // A long unaligned segment cut into two records
+    base = new_destination(5200, 63);
+    dsts = '{base};
+    lens = '{5000};
+    c.transaction(new_source(5000, 1), 16'h0A04, dsts, lens, 1'b0);
+
+    // Sixteen segments in one window
+    base = new_destination(2048, 0);
+    dsts.delete();
+    lens.delete();
+    for (int j = 0; j < MAX_SEGMENTS; j++) begin
+      dsts.push_back(base + 64'(rng.range(0, 1900)));
+      lens.push_back(rng.range(1, 140));
+    end
+    c.transaction(new_source(2300, 33), 16'h0A05, dsts, lens, 1'b0);
+
+    // One byte, a line end, a whole line
+    base = new_destination(256, 0);
+    dsts = '{base + 64'h3F, base + 64'h40, base + 64'h80, base + 64'hBF};
+    lens = '{1, 64, 63, 2};
+    c.transaction(new_source(130, 62), 16'h0A06, dsts, lens, 1'b1);
+    issue(first, next_command_id());
+
+    c     = new_chain();
+    first = c.position;
+    base  = new_destination(8192, 0);
+    for (int t = 0; t < 8; t++) random_txn(c, base, 8192, 4, 900, t == 7);
+    issue(first, next_command_id());
+    wait_quiet(100000);
+
+    junk_inputs = 1'b0;
+    chain_forms();
+    wait_quiet(100000);
+    check_final();
+    check_log_pointers();
+  endtask
+
+  // One small transaction per command: chain start slot 0 to 3, a link first or
+  // not, CHAIN bits 3:0 zero or not, link target bits 3:0 zero or not
+  task automatic chain_forms();
+    for (int form = 0; form < 16; form++) begin
+      sgw_chain_writer c;
+      addr_t           first;
+      addr_t           dsts [$];
+      int unsigned     lens [$];
+      c            = new_chain();
+      c.noisy      = 1'b0;
+      c.link_percent = 0;
+      first        = {c.position[63:6], 6'(16 * (form % 4))};
+      c.position   = first;
+      if (form / 4 == 1 || form / 4 == 3) c.link_to(c.new_block() | (form / 4 == 3 ? 64'h9 : 64'h0));
+      dsts = '{new_destination(100, 30)};
+      lens = '{100};
+      c.transaction(new_source(100, 5), 16'(16'h0F00 + form), dsts, lens, 1'b1);
+      issue(first | (form / 4 >= 2 ? 64'h7 : 64'h0), next_command_id());
+    end
+  endtask
+
+  // ==========================================================================
+  // overlap: transactions sharing lines, crash checks at every cycle
+  // ==========================================================================
+
+  task automatic overlap_chain(input bit split);
+    sgw_chain_writer c;
+    sgw_chain_writer d;
+    addr_t           first;
+    addr_t           second;
+    addr_t           base;
+    addr_t           dsts [$];
+    int unsigned     lens [$];
+
+    c     = new_chain();
+    d     = split ? new_chain() : c;
+    first = c.position;
+    second = d.position;
+
+    // T2 starts inside T1's range, mid-line
+    base = new_destination(1024, 0);
+    dsts = '{base + 64'h8};
+    lens = '{504};
+    c.transaction(new_source(504, 5), 16'h0B01, dsts, lens, split);
+    dsts = '{base + 64'h48};
+    lens = '{32};
+    d.transaction(new_source(32, 9), 16'h0B02, dsts, lens, 1'b0);
+
+    // A small T2 on the last line of a large T1
+    base = new_destination(4096, 0);
+    dsts = '{base};
+    lens = '{4096};
+    d.transaction(new_source(4096, 0), 16'h0B03, dsts, lens, 1'b0);
+    dsts = '{base + 64'd4072};
+    lens = '{16};
+    d.transaction(new_source(16, 40), 16'h0B04, dsts, lens, 1'b0);
+
+    // The end of A and the start of B share a partial line
+    base = new_destination(256, 0);
+    dsts = '{base};
+    lens = '{112};
+    d.transaction(new_source(112, 3), 16'h0B05, dsts, lens, 1'b0);
+    dsts = '{base + 64'd112};
+    lens = '{80};
+    d.transaction(new_source(80, 11), 16'h0B06, dsts, lens, 1'b0);
+
+    // Three transactions on one line
+    base = new_destination(64, 0);
+    dsts = '{base};
+    lens = '{20};
+    d.transaction(new_source(20, 0), 16'h0B07, dsts, lens, 1'b0);
+    dsts = '{base + 64'd10};
+    lens = '{30};
+    d.transaction(new_source(30, 0), 16'h0B08, dsts, lens, 1'b0);
+    dsts = '{base + 64'd5, base + 64'd30};
+    lens = '{50, 20};
+    d.transaction(new_source(70, 0), 16'h0B09, dsts, lens, 1'b1);
+
+    issue(first, next_command_id());
+    if (split) issue(second, next_command_id());
+  endtask
+
+  task automatic test_overlap();
+    link_pct      = 20;
+    crash_every   = 1;
+    crash_subset  = 1'b1;
+    start_run(30.0);
+
+    set_traffic(100, 100, 100, 1, 4, 4, 8);
+    overlap_chain(1'b0);
+    wait_quiet(60000);
+
+    set_traffic(100, 90, 100, 8, 32, 30, 60);
+    overlap_chain(1'b1);
+    wait_quiet(60000);
+
+    set_traffic(60, 70, 50, 1, 32, 4, 60);
+    overlap_chain(1'b1);
+    wait_quiet(60000);
+
+    check_final();
+    check_log_pointers();
+    $display("overlap: %0d crash checks", crash_checks);
+  endtask
+
+  // ==========================================================================
+  // errors: every descriptor check of section 3.3
+  // ==========================================================================
+
+  function automatic void small_txn(sgw_chain_writer c, bit [15:0] tag, bit last);
+    addr_t       dsts [$];
+    int unsigned lens [$];
+    dsts = '{new_destination(200, 17)};
+    lens = '{150};
+    c.transaction(new_source(150, 21), tag, dsts, lens, last);
+  endfunction
+
+  task automatic test_errors();
+    sgw_chain_writer c;
+    addr_t           chains [$];
+    addr_t           source;
+    addr_t           dsts [$];
+    int unsigned     lens [$];
+
+    link_pct      = 25;
+    set_traffic(90, 90, 80, 1, 32, 4, 60);
+    start_run(30.0);
+    program_log(LOG_BASE_RESET, 1024);
+
+    // A 64 KiB transaction in a 1,024-line region: STATUS 2, and the chain goes on
+    c = new_chain();
+    chains.push_back(c.position);
+    small_txn(c, 16'h0C01, 1'b0);
+    dsts = '{new_destination(65536, 0)};
+    lens = '{65536};
+    c.transaction(new_source(65536, 0), 16'h0C02, dsts, lens, 1'b0);
+    small_txn(c, 16'h0C03, 1'b0);
+    // Head COUNT 0 ends the chain; what follows is not used
+    c.put(make_head(new_source(64, 0), 64, 16'h0C04, 0, 1'b0));
+    small_txn(c, 16'h0C05, 1'b1);
+
+    // KIND 3 where a head is expected
+    c = new_chain();
+    chains.push_back(c.position);
+    c.put(make_descriptor(new_source(64, 0), 64, 16'h0C06, KIND_RESERVED, 1'b0, 5'd1));
+
+    // A segment where a head is expected
+    c = new_chain();
+    chains.push_back(c.position);
+    c.put(make_segment(new_destination(64, 0), 64, 1'b1));
+
+    // A head where a segment is expected
+    c = new_chain();
+    chains.push_back(c.position);
+    small_txn(c, 16'h0C07, 1'b0);
+    c.put(make_head(new_source(64, 0), 128, 16'h0C08, 2, 1'b0));
+    c.put(make_segment(new_destination(64, 0), 64, 1'b0));
+    c.put(make_head(new_source(64, 0), 64, 16'h0C09, 1, 1'b1));
+
+    // COUNT above 16
+    c = new_chain();
+    chains.push_back(c.position);
+    c.put(make_head(new_source(64, 0), 64, 16'h0C0A, 17, 1'b1));
+
+    // Head LENGTH 0
+    c = new_chain();
+    chains.push_back(c.position);
+    c.put(make_head(new_source(64, 0), 0, 16'h0C0B, 1, 1'b1));
+    c.put(make_segment(new_destination(64, 0), 64, 1'b1));
+
+    // Segment LENGTH 0
+    c = new_chain();
+    chains.push_back(c.position);
+    c.put(make_head(new_source(64, 0), 64, 16'h0C0C, 2, 1'b1));
+    c.put(make_segment(new_destination(64, 0), 64, 1'b0));
+    c.put(make_segment(new_destination(64, 0), 0, 1'b1));
+
+    // LAST on a segment that is not the last
+    c = new_chain();
+    chains.push_back(c.position);
+    c.put(make_head(new_source(64, 0), 128, 16'h0C0D, 2, 1'b1));
+    c.put(make_segment(new_destination(64, 0), 64, 1'b1));
+    c.put(make_segment(new_destination(64, 0), 64, 1'b1));
+
+    // No LAST on the last segment
+    c = new_chain();
+    chains.push_back(c.position);
+    c.put(make_head(new_source(64, 0), 128, 16'h0C0E, 2, 1'b1));
+    c.put(make_segment(new_destination(64, 0), 64, 1'b0));
+    c.put(make_segment(new_destination(64, 0), 64, 1'b0));
+
+    // Lengths that add up to less, and to more, than the head LENGTH
+    c = new_chain();
+    chains.push_back(c.position);
+    c.put(make_head(new_source(200, 0), 200, 16'h0C0F, 2, 1'b1));
+    c.put(make_segment(new_destination(64, 0), 64, 1'b0));
+    c.put(make_segment(new_destination(64, 0), 64, 1'b1));
+    c = new_chain();
+    chains.push_back(c.position);
+    c.put(make_head(new_source(200, 0), 100, 16'h0C10, 2, 1'b1));
+    c.put(make_segment(new_destination(64, 0), 64, 1'b0));
+    c.put(make_segment(new_destination(64, 0), 64, 1'b1));
+
+    // KIND 3 where a segment is expected
+    c = new_chain();
+    chains.push_back(c.position);
+    c.put(make_head(new_source(64, 0), 64, 16'h0C11, 1, 1'b1));
+    c.put(make_descriptor(new_destination(64, 0), 64, 16'h0, KIND_RESERVED, 1'b1, 5'd0));
+
+    // A descriptor error takes precedence over the log bound
+    c = new_chain();
+    chains.push_back(c.position);
+    c.put(make_head(new_source(65536, 0), 65536, 16'h0C12, 1, 1'b1));
+    c.put(make_segment(new_destination(65536, 0), 65536, 1'b0));
+
+    // The log bound at its limit: B = 1023 passes, B = 1024 gets STATUS 2 as the last
+    c = new_chain();
+    chains.push_back(c.position);
+    dsts = '{new_destination(64320, 0)};
+    lens = '{64319};
+    c.transaction(new_source(64319, 0), 16'h0C13, dsts, lens, 1'b0);
+    dsts = '{new_destination(64320, 0)};
+    lens = '{64320};
+    c.transaction(new_source(64320, 0), 16'h0C14, dsts, lens, 1'b1);
+
+    foreach (chains[m]) issue(chains[m], next_command_id());
+    wait_quiet(150000);
+    check_final();
+    check_log_pointers();
+    reg_expect(REG_DONE_COUNT, 32'hFFFF_FFFF, 32'(done_count), "DONE_COUNT");
+    reg_expect(REG_ERROR_COUNT, 32'hFFFF_FFFF, 32'(error_count), "ERROR_COUNT");
+    $display("errors: %0d OK and %0d error completions", done_count, error_count);
+  endtask
+
+  // ==========================================================================
+  // latency: the 6-cycle rule of section 7
+  // ==========================================================================
+
+  task automatic test_latency();
+    int round_trips [4];
+    int sizes [2];
+    round_trips     = '{4, 12, 30, 60};
+    sizes           = '{64, 1024};
+    latency_rule_on = 1'b1;
+    link_pct        = 0;
+    start_run(30.0);
+
+    foreach (round_trips[r]) begin
+      foreach (sizes[s]) begin
+        for (int n = 0; n < 2; n++) begin
+          sgw_chain_writer c;
+          addr_t           first;
+          addr_t           dsts [$];
+          int unsigned     lens [$];
+          set_traffic(100, 100, 100, 2, 8, round_trips[r], round_trips[r]);
+          c     = new_chain();
+          first = c.position;
+          dsts  = '{new_destination(sizes[s], 0)};
+          lens  = '{sizes[s]};
+          c.transaction(new_source(sizes[s], 0), 16'(rng.next()), dsts, lens, 1'b1);
+          issue(first, next_command_id());
+          wait_quiet(20000);
+        end
+      end
+    end
+    check_final();
+    $display("latency: rule checked on %0d of %0d records", latency_checks, model.records.size());
+    if (latency_checks < model.records.size() / 2) begin
+      fail($sformatf("latency rule applied to only %0d of %0d records", latency_checks, model.records.size()));
+    end
+  endtask
+
+  // ==========================================================================
+  // tags: a 4 KiB record needs more writes than there are tags
+  // ==========================================================================
+
+  task automatic test_tags();
+    longint start;
+    longint acks_before;
+    progress_limit = 400;
+    set_traffic(100, 100, 100, 4, 32, ACK_BOUND, ACK_BOUND);
+    start_run(30.0);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      sgw_chain_writer c;
+      addr_t           first;
+      addr_t           dsts [$];
+      int unsigned     lens [$];
+      c     = new_chain();
+      first = c.position;
+      dsts  = '{new_destination(4096, 0)};
+      lens  = '{4096};
+      c.transaction(new_source(4096, 0), 16'(16'h0D00 + phase), dsts, lens, 1'b1);
+      start = writes_total;
+      issue(first, next_command_id());
+      if (phase == 1) begin
+        // mw_ready low for 200 cycles while acknowledges arrive
+        while (writes_total < start + 40) @(posedge clk);
+        mw_low_cycles = 200;
+        acks_before   = acks_total;
+        wait_cycles(200);
+        if (acks_total - acks_before < 20) fail("tags: too few acknowledges while mw_ready was low");
+      end
+      wait_quiet(20000);
+    end
+    check_final();
+    check_log_pointers();
+    $display("tags: WRITE_TAGS %0d", write_tags);
+  endtask
+
+  // ==========================================================================
+  // reset_clk: rst_n alone in mid-traffic
+  // ==========================================================================
+
+  task automatic traffic_commands(input int commands, input int per_command, input int max_bytes);
+    for (int m = 0; m < commands; m++) begin
+      sgw_chain_writer c;
+      addr_t           first;
+      addr_t           base;
+      c     = new_chain();
+      first = c.position;
+      base  = new_destination(16384, 0);
+      for (int t = 0; t < per_command; t++) random_txn(c, base, 16384, 3, max_bytes, t == per_command - 1);
+      issue(first, next_command_id());
+    end
+  endtask
+
+  // After rst_n: the first AHB access, then a command in the first cycle after the drain
+  task automatic after_clk_reset(input longint release_cycle);
+    reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.DRAIN in the first access after rst_n");
+    reg_expect(REG_TRACE_MASK, 32'hFFFF_FFFF, 32'h0, "TRACE_MASK after rst_n");
+    reg_expect(REG_TRACE_POST, 32'hFFFF_FFFF, 32'h0, "TRACE_POST after rst_n (a write cut by the reset)");
+    while (!epoch_valid) @(posedge clk);
+    traffic_commands(1, 3, 600);
+    while (cmd_accept_cycle < release_cycle) begin
+      @(posedge clk);
+      if (cycle > release_cycle + DRAIN_CYCLES + 20) begin
+        fail("no command accepted after the drain window");
+        break;
+      end
+    end
+    if (cmd_accept_cycle > release_cycle + DRAIN_CYCLES + 8) begin
+      fail($sformatf("first command accepted %0d cycles after rst_n release", cmd_accept_cycle - release_cycle));
+    end
+    reg_expect(REG_STATUS, 32'h4, 32'h0, "STATUS.DRAIN after the drain window");
+    wait_quiet(60000);
+    check_final();
+  endtask
+
+  task automatic clk_reset_pulse(input real hold_ns, output longint release_cycle);
+    rst_n = 1'b0;
+    #(hold_ns);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  task automatic test_reset_clk();
+    longint    release_cycle;
+    longint    seen;
+    bit [31:0] data;
+    int        result;
+    longint    reset_cycle;
+    stale_ack_pct = 3;
+    link_pct      = 20;
+    set_traffic(90, 80, 90, 1, 32, 4, 60);
+    start_run(30.0);
+
+    // A: one cycle after an accepted log write, with an AHB write in flight
+    reg_write(REG_TRACE_MASK, 32'h1234_5678);
+    traffic_commands(2, 4, 1500);
+    seen = last_log_accept;
+    forever begin
+      @(posedge clk);
+      #0.1;
+      if (last_log_accept == cycle && last_log_accept != seen) break;
+    end
+    fork
+      ahb_access(REG_TRACE_POST, 1'b1, 3'd2, 32'h55, data, result);
+      begin
+        @(posedge clk);
+        #0.2;
+        reset_cycle = cycle;
+        clk_reset_pulse(30.0, release_cycle);
+      end
+    join
+    // The write started at most one hclk cycle before rst_n fell, so the clk side
+    // cannot have served it.
+    if (result != AHB_ERROR) fail($sformatf("AHB write in flight at rst_n: response %0d, expected ERROR", result));
+    after_clk_reset(release_cycle);
+
+    // B: in the cycle in which a log write is accepted (the flush cannot follow)
+    traffic_commands(2, 4, 1500);
+    stale_ack_pct = 0;
+    mw_ready_pct  = 0;
+    while (!(mw_pending && presented != null && presented.kind == WRITE_OLD)) @(posedge clk);
+    #0.1;
+    mw_ready_pct = 100;
+    @(posedge clk);
+    #(period_ns - 0.2);
+    clk_reset_pulse(25.0, release_cycle);
+    set_traffic(90, 80, 90, 1, 32, 4, 60);
+    stale_ack_pct = 3;
+    after_clk_reset(release_cycle);
+
+    // C: during data writes, with an AHB read in flight
+    traffic_commands(2, 4, 2000);
+    seen = writes_total;
+    while (writes_total < seen + 150) @(posedge clk);
+    fork
+      begin
+        ahb_access(REG_ID, 1'b0, 3'd2, 32'h0, data, result);
+        if (result == AHB_OKAY && data != ID_VALUE) fail($sformatf("ID read across rst_n returned %h", data));
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        #0.7;
+        clk_reset_pulse(40.0, release_cycle);
+      end
+    join
+    after_clk_reset(release_cycle);
+    check_log_pointers();
+  endtask
+
+  // ==========================================================================
+  // reset_hclk: hresetn alone in each cycle of a register handshake
+  // ==========================================================================
+
+  task automatic test_reset_hclk();
+    bit [31:0] mask_value;
+    bit [31:0] data;
+    bit [31:0] value;
+    int        result;
+    set_traffic(80, 80, 80, 1, 32, 4, 60);
+    start_run(30.0);
+    reg_write(REG_TRACE_MASK, 32'h0F0F_0F0F);
+    mask_value = 32'h0F0F_0F0F;
+    traffic_commands(3, 5, 1200);
+
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        bit cut_write;
+        bit [31:0] match_value;
+        cut_write = (offset % 2) == 0;
+        for (int n = 0; n < 2 + parity; n++) reg_write(REG_TRACE_MATCH, 32'(rng.next()));
+        value = 32'(rng.next());
+        fork
+          ahb_access(cut_write ? REG_TRACE_MASK : REG_ID, cut_write, 3'd2, value, data, result);
+          begin
+            @(posedge hclk);
+            repeat (offset) @(posedge hclk);
+            #0.4 hresetn = 1'b0;
+          end
+        join
+        if (!cut_write && result == AHB_OKAY && data != ID_VALUE) fail($sformatf("ID read returned %h", data));
+        #(20.0 + 0.1 * offset);
+        hresetn = 1'b1;
+
+        // First access after the reset
+        reg_read(REG_TRACE_MASK, data);
+        if (cut_write && result == AHB_OKAY && data != value) begin
+          fail($sformatf("TRACE_MASK %h after a completed write of %h", data, value));
+        end else if (cut_write && result == AHB_CUT && data != value && data != mask_value) begin
+          fail($sformatf("TRACE_MASK %h after a write of %h cut by hresetn (was %h)", data, value, mask_value));
+        end else if (!cut_write && data != mask_value) begin
+          fail($sformatf("first read after hresetn: TRACE_MASK %h, expected %h", data, mask_value));
+        end
+        mask_value = data;
+        match_value = 32'(rng.next());
+        reg_write(REG_TRACE_MATCH, match_value);
+        reg_expect(REG_TRACE_MATCH, 32'hFFFF_FFFF, match_value, "TRACE_MATCH after hresetn");
+        repeat (30) @(posedge hclk);
+        reg_expect(REG_TRACE_MASK, 32'hFFFF_FFFF, mask_value, "TRACE_MASK later (a cut write executed late)");
+      end
+    end
+    wait_quiet(60000);
+    check_final();
+    check_log_pointers();
+  endtask
+
+  // ==========================================================================
+  // reset_min: both resets at their minimum length, alone and together
+  // ==========================================================================
+
+  task automatic test_reset_min();
+    real       minimum_ns;
+    bit [31:0] mask_value;
+    bit [31:0] data;
+    bit [31:0] value;
+    int        result;
+    longint    release_cycle;
+    minimum_ns = 20.0;
+    set_traffic(90, 90, 90, 1, 16, 4, 30);
+    start_run(minimum_ns);
+    traffic_commands(1, 2, 400);
+    wait_quiet(20000);
+    check_final();
+    mask_value = 0;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        bit clk_side;
+        bit hclk_side;
+        clk_side  = kind != 1;
+        hclk_side = kind != 0;
+        if (clk_side) traffic_commands(1, 2, 800);
+        value = 32'(rng.next());
+        fork
+          ahb_access(REG_TRACE_MASK, 1'b1, 3'd2, value, data, result);
+          begin
+            @(posedge hclk);
+            repeat (offset) @(posedge hclk);
+            #(0.3 * offset + 0.2);
+            if (clk_side) rst_n = 1'b0;
+            if (hclk_side) hresetn = 1'b0;
+            #(minimum_ns);
+            rst_n   = 1'b1;
+            hresetn = 1'b1;
+            release_cycle = cycle;
+          end
+        join
+        if (result == AHB_CUT && hresetn == 1'b0) wait (hresetn == 1'b1);
+
+        // First access after the reset
+        reg_read(REG_TRACE_MASK, data);
+        if (clk_side) begin
+          if (data != 0) fail($sformatf("TRACE_MASK %h after rst_n, expected the reset value", data));
+        end else if (result == AHB_OKAY && data != value) begin
+          fail($sformatf("TRACE_MASK %h after a completed write of %h", data, value));
+        end else if (data != value && data != mask_value) begin
+          fail($sformatf("TRACE_MASK %h after a cut write of %h (was %h)", data, value, mask_value));
+        end
+        mask_value = data;
+        if (clk_side) begin
+          while (!epoch_valid) @(posedge clk);
+          traffic_commands(1, 1, 300);
+        end
+        wait_quiet(20000);
+        check_final();
+      end
+    end
+    check_log_pointers();
+  endtask
+
+  // ==========================================================================
+  // registers: section 9 register map and the section 10 trace
+  // ==========================================================================
+
+  function automatic bit trace_word_ok(logic [127:0] word, logic [127:0] event_word, int source);
+    if (source == 0) begin
+      if (word[0] !== event_word[0] || word[66] !== event_word[66] || word[67] !== event_word[67]) return 1'b0;
+      if (event_word[0] && word[65:1] !== event_word[65:1]) return 1'b0;
+      if (event_word[67] && word[74:68] !== event_word[74:68]) return 1'b0;
+      return word[127:75] == 0;
+    end
+    if (word[0] !== event_word[0] || word[65] !== event_word[65]) return 1'b0;
+    if (event_word[0] && word[64:1] !== event_word[64:1]) return 1'b0;
+    if (event_word[65] && word[71:66] !== event_word[71:66]) return 1'b0;
+    return word[127:72] == 0;
+  endfunction
+
+  task automatic trace_capture(input int source, input bit [31:0] mask, input bit [31:0] match, input int post);
+    bit [31:0]    status;
+    bit [31:0]    data;
+    int           written;
+    int           trigger;
+    logic [127:0] words [$];
+    longint       armed_cycle;
+    int           alignments;
+    bit           found;
+
+    reg_write(REG_TRACE_MASK, mask);
+    reg_write(REG_TRACE_MATCH, match);
+    reg_write(REG_TRACE_POST, 32'(post));
+    reg_write(REG_TRACE_CTRL, 32'h10 | 32'(source));
+    armed_cycle = cycle;
+    reg_expect(REG_TRACE_CTRL, 32'h17, 32'h10 | 32'(source), "TRACE_CTRL while armed");
+    traffic_commands(1, 2, 500);
+
+    status = 0;
+    for (int polls = 0; polls < 400 && !status[2]; polls++) reg_read(REG_TRACE_STATUS, status);
+    if (!status[2] || status[0] || !status[1]) begin
+      fail($sformatf("trace source %0d: TRACE_STATUS %h, expected DONE and TRIGGERED", source, status));
+      return;
+    end
+    reg_expect(REG_TRACE_CTRL, 32'h17, 32'(source), "TRACE_CTRL after the capture");
+    written = int'(status[15:8]);
+    trigger = int'(status[23:16]);
+    if (written != (trigger + post + 1) % 256) begin
+      fail($sformatf("trace: write index %0d, trigger index %0d, post %0d", written, trigger, post));
+    end
+    for (int i = 0; i < written; i++) begin
+      logic [127:0] word;
+      reg_write(REG_TRACE_INDEX, 32'(i));
+      for (int k = 0; k < 4; k++) begin
+        reg_read(REG_TRACE_DATA0 + 12'(4 * k), data);
+        word[32*k +: 32] = data;
+      end
+      words.push_back(word);
+    end
+    for (int i = 0; i < trigger && i < written; i++) begin
+      if ((words[i][31:0] & mask) == match) fail($sformatf("trace: word %0d matches before the trigger word %0d", i, trigger));
+    end
+    if (trigger < written && (words[trigger][31:0] & mask) != match) fail("trace: trigger word does not match");
+
+    alignments = 0;
+    for (longint c = armed_cycle - 50; c < armed_cycle + 400; c++) begin
+      found = 1'b1;
+      foreach (words[i]) begin
+        logic [127:0] event_word;
+        event_word = '0;
+        if (source == 0 && trace_events0.exists(c + i)) event_word = trace_events0[c + i];
+        if (source == 1 && trace_events1.exists(c + i)) event_word = trace_events1[c + i];
+        if (!trace_word_ok(words[i], event_word, source)) begin
+          found = 1'b0;
+          break;
+        end
+      end
+      if (found) alignments++;
+    end
+    if (alignments == 0) fail($sformatf("trace source %0d: the %0d words read back match no run of pin events", source, written));
+    $display("trace source %0d: %0d words, trigger %0d, %0d alignments with the pins", source, written, trigger, alignments);
+    wait_quiet(20000);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [31:0] kept;
+    int        result;
+    bit [11:0] unmapped [8];
+    link_pct = 10;
+    set_traffic(90, 90, 90, 1, 16, 4, 30);
+    start_run(30.0);
+
+    // Reset values
+    reg_expect(REG_ID,           32'hFFFF_FFFF, ID_VALUE,     "ID");
+    reg_expect(REG_CTRL,         32'h1,         32'h1,        "CTRL reset");
+    reg_expect(REG_STATUS,       32'h7,         32'h1,        "STATUS reset");
+    reg_expect(REG_LOG_BASE_LO,  32'hFFFF_FFFF, 32'h0010_0000, "LOG_BASE_LO reset");
+    reg_expect(REG_LOG_BASE_HI,  32'h03FF_FFFF, 32'h0,        "LOG_BASE_HI reset");
+    reg_expect(REG_LOG_SIZE,     32'hFFFF_FFFF, 32'h1000,     "LOG_SIZE reset");
+    reg_expect(REG_LOG_HEAD,     32'hFFFF_FFFF, 32'h0,        "LOG_HEAD reset");
+    reg_expect(REG_LOG_TAIL,     32'hFFFF_FFFF, 32'h0,        "LOG_TAIL reset");
+    reg_expect(REG_DONE_COUNT,   32'hFFFF_FFFF, 32'h0,        "DONE_COUNT reset");
+    reg_expect(REG_ERROR_COUNT,  32'hFFFF_FFFF, 32'h0,        "ERROR_COUNT reset");
+    reg_expect(REG_TRACE_CTRL,   32'h17,        32'h0,        "TRACE_CTRL reset");
+    reg_expect(REG_TRACE_MASK,   32'hFFFF_FFFF, 32'h0,        "TRACE_MASK reset");
+    reg_expect(REG_TRACE_MATCH,  32'hFFFF_FFFF, 32'h0,        "TRACE_MATCH reset");
+    reg_expect(REG_TRACE_POST,   32'hFF,        32'h0,        "TRACE_POST reset");
+    reg_expect(REG_TRACE_STATUS, 32'hFF_FF07,   32'h0,        "TRACE_STATUS reset");
+    reg_expect(REG_TRACE_INDEX,  32'hFF,        32'h0,        "TRACE_INDEX reset");
+
+    // Read and write
+    for (int i = 0; i < 4; i++) begin
+      bit [31:0] pattern;
+      pattern = i == 0 ? 32'hA5A5_5A5A : i == 1 ? 32'h5A5A_A5A5 : i == 2 ? 32'hFFFF_FFFF : 32'h0;
+      reg_write(REG_TRACE_MASK, pattern);
+      reg_write(REG_TRACE_MATCH, ~pattern);
+      reg_write(REG_TRACE_POST, pattern);
+      reg_write(REG_TRACE_INDEX, ~pattern);
+      reg_expect(REG_TRACE_MASK,  32'hFFFF_FFFF, pattern,  "TRACE_MASK");
+      reg_expect(REG_TRACE_MATCH, 32'hFFFF_FFFF, ~pattern, "TRACE_MATCH");
+      reg_expect(REG_TRACE_POST,  32'hFF,        pattern,  "TRACE_POST");
+      reg_expect(REG_TRACE_INDEX, 32'hFF,        ~pattern, "TRACE_INDEX");
+    end
+
+    // Read-only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_WRITE_TAGS, 32'h0);
+    reg_write(REG_LOG_HEAD, 32'h55);
+    reg_write(REG_DONE_COUNT, 32'h55);
+    reg_expect(REG_ID,         32'hFFFF_FFFF, ID_VALUE,          "ID after a write");
+    reg_expect(REG_WRITE_TAGS, 32'hFFFF_FFFF, 32'(write_tags),   "WRITE_TAGS after a write");
+    reg_expect(REG_LOG_HEAD,   32'hFFFF_FFFF, 32'h0,             "LOG_HEAD after a write");
+    reg_expect(REG_DONE_COUNT, 32'hFFFF_FFFF, 32'h0,             "DONE_COUNT after a write");
+
+    // Unmapped addresses read 0 and ignore writes
+    unmapped = '{12'h02C, 12'h058, 12'h05C, 12'h060, 12'h064, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'hFFFF_FFFF, 32'h0, "unmapped address");
+    end
+
+    // haddr[1:0] is ignored
+    reg_expect(12'h001, 32'hFFFF_FFFF, ID_VALUE, "ID at byte offset 1");
+    reg_expect(12'h003, 32'hFFFF_FFFF, ID_VALUE, "ID at byte offset 3");
+    reg_write(REG_TRACE_MASK + 12'h2, 32'h1357_9BDF);
+    reg_expect(REG_TRACE_MASK, 32'hFFFF_FFFF, 32'h1357_9BDF, "TRACE_MASK written at byte offset 2");
+
+    // Sizes other than a word: ERROR and no effect
+    for (int i = 0; i < 3; i++) begin
+      bit [2:0] size;
+      size = i == 0 ? 3'd0 : i == 1 ? 3'd1 : 3'd3;
+      ahb_access(REG_TRACE_MASK, 1'b1, size, 32'h0, data, result);
+      if (result != AHB_ERROR) fail($sformatf("write of size %0d: response %0d, expected ERROR", size, result));
+      ahb_access(REG_CTRL, 1'b1, size, 32'h0, data, result);
+      if (result != AHB_ERROR) fail($sformatf("write of size %0d: response %0d, expected ERROR", size, result));
+      ahb_access(REG_ID, 1'b0, size, 32'h0, data, result);
+      if (result != AHB_ERROR) fail($sformatf("read of size %0d: response %0d, expected ERROR", size, result));
+    end
+    reg_expect(REG_TRACE_MASK, 32'hFFFF_FFFF, 32'h1357_9BDF, "TRACE_MASK after ERROR writes");
+    reg_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after ERROR writes");
+
+    // The pins show it too: commands are still accepted after the ERROR writes of 0 to CTRL
+    traffic_commands(1, 1, 300);
+    repeat (300) begin
+      if (cmd_queue.size() == 0) break;
+      @(posedge clk);
+    end
+    if (cmd_queue.size() != 0) begin
+      fail("no command accepted after ERROR writes of 0 to CTRL (a non-word write took effect)");
+      reg_write(REG_CTRL, 32'h1);
+    end
+    wait_quiet(20000);
+
+    // Log registers: ignored while enabled, applied when idle and disabled
+    traffic_commands(1, 3, 700);
+    wait_quiet(20000);
+    check_final();
+    check_log_pointers();
+    reg_write(REG_LOG_SIZE, 32'd2048);
+    reg_expect(REG_LOG_SIZE, 32'hFFFF_FFFF, 32'h1000, "LOG_SIZE written while enabled");
+    reg_write(REG_LOG_BASE_LO, 32'h0020_0000);
+    reg_expect(REG_LOG_BASE_LO, 32'hFFFF_FFFF, 32'h0010_0000, "LOG_BASE_LO written while enabled");
+    check_log_pointers();
+    reg_write(REG_LOG_BASE_HI, 32'h0000_0001);
+    reg_expect(REG_LOG_BASE_HI, 32'h03FF_FFFF, 32'h0, "LOG_BASE_HI written while enabled");
+    program_log(64'h0000_0001_0020_0000, 2048);
+    reg_expect(REG_LOG_BASE_LO, 32'hFFFF_FFFF, 32'h0020_0000, "LOG_BASE_LO");
+    reg_expect(REG_LOG_BASE_HI, 32'h03FF_FFFF, 32'h1, "LOG_BASE_HI");
+
+    // Disabled while busy: the transaction runs on, log writes are ignored
+    begin
+      sgw_chain_writer c;
+      addr_t           first;
+      addr_t           dsts [$];
+      int unsigned     lens [$];
+      c     = new_chain();
+      first = c.position;
+      dsts  = '{new_destination(4096, 0)};
+      lens  = '{4096};
+      c.transaction(new_source(4096, 0), 16'h0E01, dsts, lens, 1'b1);
+      issue(first, next_command_id());
+      while (reads_total == 0 || cmd_queue.size() != 0) @(posedge clk);
+      reg_write(REG_CTRL, 32'h0);
+      reg_read(REG_STATUS, data);
+      reg_write(REG_LOG_SIZE, 32'd1500);
+      reg_read(REG_STATUS, kept);
+      if (data[0] || kept[0]) $display("note: transaction finished before the busy LOG_SIZE write");
+      else reg_expect(REG_LOG_SIZE, 32'hFFFF_FFFF, 32'd2048, "LOG_SIZE written while busy");
+      wait_quiet(20000);
+      reg_expect(REG_LOG_SIZE, 32'hFFFF_FFFF, data[0] || kept[0] ? 32'd1500 : 32'd2048, "LOG_SIZE");
+      if (data[0] || kept[0]) log_size = 1500;
+    end
+
+    // ENABLE 0 holds commands back
+    traffic_commands(1, 1, 300);
+    repeat (200) begin
+      @(posedge clk);
+      if (cmd_ready) begin
+        fail("cmd_ready high with CTRL.ENABLE 0");
+        break;
+      end
+    end
+    if (cmd_queue.size() != 1) fail("command accepted with CTRL.ENABLE 0");
+    reg_write(REG_CTRL, 32'h1);
+    wait_quiet(20000);
+
+    // Completion counters
+    begin
+      sgw_chain_writer c;
+      addr_t           first;
+      c     = new_chain();
+      first = c.position;
+      small_txn(c, 16'h0E02, 1'b0);
+      small_txn(c, 16'h0E03, 1'b0);
+      c.put(make_descriptor(64'h0, 64, 16'h0E04, KIND_RESERVED, 1'b1, 5'd1));
+      issue(first, next_command_id());
+      wait_quiet(20000);
+    end
+    reg_expect(REG_DONE_COUNT,  32'hFFFF_FFFF, 32'(done_count),  "DONE_COUNT");
+    reg_expect(REG_ERROR_COUNT, 32'hFFFF_FFFF, 32'(error_count), "ERROR_COUNT");
+    check_final();
+    check_log_pointers();
+
+    // Trace of the write port and of the read port
+    trace_log_on = 1'b1;
+    trace_capture(0, 32'h1, 32'h1, 24);
+    trace_capture(1, 32'h1, 32'h1, 40);
+
+    // Data registers hold while armed
+    reg_write(REG_TRACE_INDEX, 32'd2);
+    reg_read(REG_TRACE_DATA0, kept);
+    reg_write(REG_TRACE_MASK, 32'hFFFF_FFFF);
+    reg_write(REG_TRACE_MATCH, 32'hFFFF_FFFE);
+    reg_write(REG_TRACE_CTRL, 32'h10);
+    reg_write(REG_TRACE_INDEX, 32'd5);
+    reg_expect(REG_TRACE_DATA0, 32'hFFFF_FFFF, kept, "TRACE_DATA0 while armed");
+    reg_expect(REG_TRACE_STATUS, 32'h7, 32'h1, "TRACE_STATUS while armed");
+    reg_write(REG_TRACE_MASK, 32'h0);
+    reg_write(REG_TRACE_MATCH, 32'h0);
+    data = 0;
+    for (int polls = 0; polls < 100 && !data[2]; polls++) reg_read(REG_TRACE_STATUS, data);
+    if (data[2:0] != 3'b110) fail($sformatf("TRACE_STATUS %h after a trigger on any word", data));
+    trace_log_on = 1'b0;
+    check_final();
+  endtask
+
+  // ==========================================================================
+  // random: overlapping random transactions, a small log, crash checks
+  // ==========================================================================
+
+  task automatic test_random();
+    bit [31:0] status;
+    bit        stall_seen;
+    int        size;
+    crash_every   = 1;
+    crash_subset  = 1'b1;
+    link_pct      = 30;
+    set_traffic(int'(rng.range(50, 100)), int'(rng.range(50, 100)), int'(rng.range(40, 100)), 1,
+                seed == 2 ? MAX_READ_LATENCY : 32, 4, ACK_BOUND);
+    start_run(30.0);
+    size = seed == 1 ? 100 : int'(rng.range(120, 300));
+    program_log(64'h0020_0000 + 64'(rng.range(0, 1000)), size);
+
+    for (int m = 0; m < 3; m++) begin
+      sgw_chain_writer c;
+      addr_t           first;
+      addr_t           base;
+      c     = new_chain();
+      first = c.position;
+      base  = DESTINATION_REGION + 64'h10_0000;
+      for (int t = 0; t < 8; t++) random_txn(c, base, 4096, 4, 700, t == 7);
+      issue(first, next_command_id());
+    end
+    stall_seen = 1'b0;
+    while (!quiet()) begin
+      reg_read(REG_STATUS, status);
+      if (status[1]) stall_seen = 1'b1;
+      if (cycle > cycle_limit - 1000) break;
+    end
+    wait_quiet(60000);
+    check_final();
+    check_log_pointers();
+    $display("random: log of %0d lines, LOG_STALL seen %0d, %0d crash checks", size, stall_seen, crash_checks);
+    if (size <= 128 && !stall_seen) fail("STATUS.LOG_STALL never seen with a 100-line log");
+  endtask
