@@ -138,3 +138,69 @@ runs are kept in ``runs/`` and in the sign-off reports, not here.
 The port budgets, the staging read-address fan-out, the SRAM output and lane-to-pin
 stages, the 1,228 south pins against the M5 tracks, the power figures and the 24 scan
 chains were recomputed as well and showed no fault.
+
+A second review of the plan, again by reading only, gave six more cases. Each held for the
+plan as written and is listed in the following table with the fix in the specification
+and its check in the testbench.
+
+.. list-table:: Second review findings
+   :header-rows: 1
+   :widths: 5 37 11 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A writes lines X and Y and B writes X. Both commit records are accepted a cycle
+       apart, and B's is acknowledged first. A power loss before A's acknowledge leaves B
+       committed and A not, so recovery undoes A and restores X to its value before A,
+       losing B's completed write.
+     - data loss (R6)
+     - A commit record is presented only after the previous one is acknowledged (R2), and
+       recovery takes every transaction up to the highest valid commit record as
+       committed.
+     - check ``S1_commit_persist_order`` in ``+test=overlap``
+   * - S2
+     - A record holds all 64 staging entries. A younger transaction then takes the entries
+       it frees, ahead of an older record that still waits for them. The younger entries
+       cannot drain before the older data is written, since its old-line reads wait on
+       that data (R4), and the block hangs.
+     - deadlock
+     - Staging entries are allocated in record order.
+     - check ``S2_staging_record_order`` in ``+test=overlap``
+   * - S3
+     - ``rst_n`` falls close to a clk edge during a burst of media writes. The
+       synchronized reset clears some ``mw_*`` flip-flops at that edge and others one
+       edge later, so a valid write with a partly cleared address reaches a media
+       controller that is not reset.
+     - data loss
+     - The synchronizer output passes through two more flip-flops without asynchronous
+       reset, so assertion reaches every flip-flop on one edge.
+     - check ``S3_reset_assert_alignment`` in ``+test=reset_clk``, and the reset crossing
+       of ``signoff run``
+   * - S4
+     - The log wraps over a completed transaction's lines. If the new line over its commit
+       record is persistent before the rest, recovery finds its header without a commit
+       record and undoes a transaction whose completion was returned.
+     - data loss (R6)
+     - The tail stops at the newest acknowledged commit record, so that line is reused
+       only after a later commit record is persistent, and the log bound leaves one line
+       for it.
+     - check ``S4_log_reuse_commit`` in ``+test=errors``
+   * - S5
+     - A registered ready cannot decide at the next edge whether an output was taken, so
+       the output either repeats a write or drops one.
+     - data loss
+     - The raw ready pin loads the output register through one clock-gate enable, and a
+       registered copy reports acceptance to the tracker.
+     - check ``S5_ready_handshake`` in ``+test=random``, and setup timing from
+       ``mw_ready``, ``cpl_ready`` and ``mrq_ready`` at sign-off
+   * - S6
+     - T2 copies line X, which T1 writes just before it in the chain. T2's source read is
+       issued while T1 waits for its fence, so T2 copies the value from before T1.
+     - wrong data
+     - R4 holds source-line reads as well as old-line reads. Overlap of a transaction's
+       own source and destination gives unspecified bytes in the overlap.
+     - check ``S6_source_after_write`` in ``+test=overlap``

@@ -369,9 +369,9 @@ The block keeps these rules at all times.
   the acknowledge of its commit record, and completions are returned in transaction order.
 - R3: a write tag is not presented again before its acknowledge. ``pf_flush`` is high in
   every cycle that follows an accepted write.
-- R4: an old-line read of line X is not presented while an earlier transaction that covers
-  X has not yet had its write to X accepted, whether or not that write is staged.
-  Records of one transaction are not held against each other.
+- R4: an old-line read or a source-line read of line X is not presented while an earlier
+  transaction that covers X has not yet had its write to X accepted, whether or not that
+  write is staged. Records of one transaction are not held against each other.
 - R5: a transaction whose log bound exceeds the region gets a STATUS 2 completion before
   anything of it is written. A full log stalls the walk.
 - R6: after a power loss at any cycle and recovery as in section 5.6, every transaction is
@@ -402,6 +402,14 @@ Where requests meet on one line or resource, the outcome is as follows.
    read and write of one line outstanding       order of presentation is the only order the
    together                                     block relies on; the media controller orders
                                                 accepted writes before later reads
+   a transaction's source line is written by    the source read is presented after that write is
+   an earlier transaction                       accepted, so the later transaction copies the
+                                                earlier one's data
+   a transaction's source buffer overlaps its   the bytes written where they overlap are
+   own destination                              unspecified (old or new source data); R1 to R6
+                                                still hold
+   two commit records outstanding together      cannot happen; a commit record is presented only
+                                                after the previous one is acknowledged (R2)
    ============================================ ==================================================
 
 7 Latency and throughput
@@ -423,8 +431,11 @@ fence-cleared records (oldest record first), and log lines and headers.
 8 Resets
 ========
 
-Each reset is asserted asynchronously and released through a synchronizer in its own
-domain. Each must be held low for at least 16 clk cycles and 8 hclk cycles, whichever is
+Each reset pin is taken asynchronously into a synchronizer in its own domain, and the
+synchronizer output passes through two more flip-flops before it reaches the logic. Both
+assertion and release therefore reach every flip-flop on one clock edge, two or three
+edges after the pin changes. Transfers in the cycles before that edge complete normally.
+Each reset must be held low for at least 16 clk cycles and 8 hclk cycles, whichever is
 longer (20 ns at the functional clocks). A reset of one domain alone leaves the other
 domain running.
 

@@ -135,10 +135,13 @@ keeps each rule and how.
        hands out only free tags. Flush generation follows acceptance at the pins, not the
        grant, so writes held back by ``mw_ready`` are covered too.
    * - R4
-     - An old-line read of line X waits while an earlier open transaction covers X and its
-       write to X has not been accepted, whether or not that write is staged.
-     - The tracker's hazard check compares each old-line read with the open transactions
-       and holds it at the read scheduler. The media controller orders accepted writes
+     - An old-line or source-line read of line X waits while an earlier open transaction
+       covers X and its write to X has not been accepted, whether or not that write is
+       staged.
+     - The tracker's hazard check compares each old-line and source-line read with the
+       open transactions and holds it at the read scheduler. Without the check on source
+       lines, a transaction that copies a line which an earlier transaction is about to
+       write would copy stale data. The media controller orders accepted writes
        before later reads of the same line.
    * - R5
      - A transaction whose log bound exceeds the region is refused before it writes. A
@@ -149,7 +152,16 @@ keeps each rule and how.
      - After a power loss at any cycle and recovery, every transaction is wholly applied
        or wholly absent.
      - R1 to R5 together, with the header written after its old lines and commit records
-       written in transaction order.
+       written in transaction order. A commit record is written only after the previous
+       one is acknowledged, and recovery takes every transaction up to the newest valid
+       commit record as committed. The tail stops at the newest acknowledged commit record,
+       so that line is not reused before a later commit record is persistent.
+
+Staging entries are allocated in record order: a record gets no entry until every older
+record has entries for all its remaining lines. Without this, a younger transaction can
+fill staging while an older record still waits for entries, and the younger record's
+entries cannot drain before the older one's data is written, because its old-line reads
+wait on that data (R4). The block then hangs.
 
 3 Units and pipeline
 ====================
@@ -382,8 +394,12 @@ acknowledge returns.
 ----------
 
 ``rst_n`` resets the clk domain and ``hresetn`` the hclk domain. Each is active low,
-asserted asynchronously and released through ``sgw_reset_sync`` in its own domain. All
-other flip-flops use the synchronized reset synchronously, because the ASAP7 scan
+asserted asynchronously into ``sgw_reset_sync`` in its own domain. The synchronizer
+output passes through two more flip-flops without asynchronous reset, so that assertion
+reaches all other flip-flops on one clock edge too. Without them, an assertion close to a
+clock edge could clear the address of a media write port but not its valid, and present a
+corrupted write to a media controller that is not reset. All other flip-flops use the
+synchronized reset synchronously, because the ASAP7 scan
 flip-flops have no asynchronous reset. The registers are reset by ``rst_n`` only, so the
 clk logic never sees a register change that the AHB master did not request.
 
