@@ -6,6 +6,12 @@ The RTL of commit d894a4e went through ``make place`` (synthesis, floorplan, pow
 scan flip-flop swap, timing-driven global placement and detailed placement). Timing was
 read at SS with placement parasitics. No timing repair beyond ``repair_design`` ran.
 
+.. figure:: r02_placed.png
+   :width: 100%
+
+   Placed design of R02: macros in blue, standard cells in grey, signal pins in red,
+   the trace channel blockage hatched (``make picture``).
+
 The worst path is not a register path. The reset bypass of ``sgw_reset_sync`` joins
 ``test_mode`` and ``hresetn`` to ``ahb_hresp`` and ``ahb_hreadyout`` through the
 synchronized reset, and the flow SDC leaves ``test_mode`` free::
@@ -40,3 +46,7 @@ south-east corner. Both are RTL structure, not placement, and go back to the RTL
 Static IR drop at SS was 4.97% on VDD and 4.60% on VSS, above the 3% limit, so the grid
 needs more metal. Hold at this stage is -15.9 ps into the SRAM write data, before any
 clock tree.
+
+The picture shows the standard cells pulled towards the centre. The south band under the
+lanes and the lower east column hold few cells, although the media and persist port
+flip-flops belong there.
