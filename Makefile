@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/pinhel_sgw.toml
 THREADS ?= 8
 
-.PHONY: all ci bench mutants coverage model signoff clean-signoff
+.PHONY: all ci bench mutants coverage model signoff clean-signoff picture
 
 all: place
 
@@ -37,8 +37,74 @@ coverage:
 -include flow/flow.mk
 
 # ============================================================================
+# Layout picture of a flow database (PICTURE_ODB) for the README and runs/
+# ============================================================================
+
+PICTURE_ODB ?= build/flow/6_final.odb
+PICTURE_PNG ?= runs/layout.png
+
+picture:
+	mkdir -p build/picture
+	ODB=$(PICTURE_ODB) BOXES=build/picture/boxes.txt openroad -no_init -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.txt $(PICTURE_PNG)
+
+# ============================================================================
 # Continuous integration: the test command of the README
 # ============================================================================
 
 ci:
 	bash scripts/ci_checks.sh
+
+# ============================================================================
+# Own sign-off checks: what the sign-off command does not measure
+# ============================================================================
+
+# own-checks runs every check and lists those that failed. Run them after the
+# flow has written the final database; CHECKS_ODB names another database.
+CHECKS_ODB  ?= build/flow/6_final.odb
+export CHECKS_CPUS ?= 12-14
+CHECKS_TCL  := taskset -c $(CHECKS_CPUS) openroad -no_init -no_splash -exit -threads 3
+
+OWN_CHECKS := check-scan-shift check-scan-chains check-x-rtl check-x-final check-vt-share \
+              check-clock-gating check-utilization check-clock-tree check-latency
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# make signoff runs each of them after the sign-off command
+SIGNOFF_SCRIPTS := $(OWN_CHECKS)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks failed:$$failed"; exit 1; fi; \
+	echo "own-checks passed"
+
+check-scan-shift:
+	ODB=$(CHECKS_ODB) bash scripts/check_scan_shift.sh
+
+check-scan-chains:
+	ODB=$(CHECKS_ODB) $(CHECKS_TCL) scripts/check_scan_chains.tcl
+
+check-x-rtl:
+	bash scripts/check_x.sh rtl
+
+check-x-final:
+	ODB=$(CHECKS_ODB) bash scripts/check_x.sh final
+
+check-vt-share:
+	ODB=$(CHECKS_ODB) $(CHECKS_TCL) scripts/check_vt_share.tcl
+
+check-clock-gating:
+	python3 scripts/check_clock_gating.py build/flow/1_synth.v
+
+check-utilization:
+	ODB=$(CHECKS_ODB) $(CHECKS_TCL) scripts/check_utilization.tcl
+
+check-clock-tree:
+	CORNER=ss ODB=$(CHECKS_ODB) $(CHECKS_TCL) scripts/check_clock_tree.tcl
+	CORNER=ff ODB=$(CHECKS_ODB) $(CHECKS_TCL) scripts/check_clock_tree.tcl
+
+check-latency:
+	bash scripts/check_latency.sh

@@ -4,11 +4,11 @@
 # ============================================================================
 # Usage: openroad -no_init -exit scripts/check_vt_share.tcl  (env ODB, LIMIT_PCT)
 
-set odb       $::env(ODB)
+set odb       [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/6_final.odb"}]
 set limit_pct [expr {[info exists ::env(LIMIT_PCT)] ? $::env(LIMIT_PCT) : 32.0}]
 
 if {![file exists $odb]} {
-  puts "FAIL vt_share: database $odb is missing"
+  puts "FAIL vt_share: missing $odb"
   exit 1
 }
 read_db $odb
