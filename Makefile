@@ -97,7 +97,7 @@ check-vt-share:
 	ODB=$(CHECKS_ODB) $(CHECKS_TCL) scripts/check_vt_share.tcl
 
 check-clock-gating:
-	python3 scripts/check_clock_gating.py build/flow/1_synth.v
+	python3 scripts/check_clock_gating.py build/checks/clock_gating
 
 check-utilization:
 	ODB=$(CHECKS_ODB) $(CHECKS_TCL) scripts/check_utilization.tcl
