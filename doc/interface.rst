@@ -461,9 +461,10 @@ domain running.
    AHB access cut by ``hresetn``          no response; a write takes effect once or not at
                                           all; never twice
    first AHB access after either reset    served normally; after ``hresetn`` the slave
-                                          takes its first address phase at the third rising
-                                          edge of hclk after ``hresetn`` rises, and ignores
-                                          transfers before it
+                                          takes its first address phase at the fifth rising
+                                          edge of hclk after ``hresetn`` rises (the sixth if
+                                          ``hresetn`` rises within the setup time of an edge),
+                                          and ignores transfers before it
    ====================================== ===================================================
 
 Every clk-domain register is reset by ``rst_n`` only, so the clk logic never sees a
