@@ -13,6 +13,25 @@ odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
 # ============================================================================
+# Ports: drivers and loads at the chip level, and budgets in shift
+# ============================================================================
+
+# The chip drives every input through a four-times buffer and loads every
+# output with 4 fF, in every mode.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Shift runs at 10 ns, and the SDC keeps the functional port delays there.
+# The smallest of them is the bound held in shift.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
