@@ -66,7 +66,7 @@
       "+test=tags",
       "+test=reset_clk",
       "+test=reset_hclk",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -350,6 +350,10 @@ package sgw_ref_pkg;
     // Source lines that feed data line i
     addr_t   source_low [64];
     addr_t   source_high [64];
+    // Bytes of line i whose source lies in the transaction's own destination,
+    // which may hold old or new source data, and the line's entry in line_writes
+    bit [63:0] loose [64];
+    int      write_index [64];
 
     // Bench state
     bit      header_seen;
@@ -386,6 +390,9 @@ package sgw_ref_pkg;
     int      commit_position;
     bit      completed;
     longint  first_write_cycle;
+    longint  data_acked_cycle;
+    longint  commit_presented_cycle;
+    longint  commit_acked_cycle;
   endclass
 
   function automatic longint log_bound(longint unsigned length, int segments);
@@ -416,6 +423,7 @@ package sgw_ref_pkg;
     addr_t       log_base;
     line_write_t line_writes [addr_t][$];
     int          old_reads [addr_t];
+    bit          source_lines [addr_t];
     string       last_error;
 
     function new(sgw_image start, addr_t base, int size, int first_number = 0, int first_seq = 0);
@@ -449,9 +457,12 @@ package sgw_ref_pkg;
       t                   = new();
       t.index             = txns.size();
       t.command_id        = command_id;
-      t.number            = -1;
-      t.status            = STATUS_OK;
-      t.first_write_cycle = -1;
+      t.number                 = -1;
+      t.status                 = STATUS_OK;
+      t.first_write_cycle      = -1;
+      t.data_acked_cycle       = -1;
+      t.commit_presented_cycle = -1;
+      t.commit_acked_cycle     = -1;
       txns.push_back(t);
       return t;
     endfunction
@@ -558,13 +569,20 @@ package sgw_ref_pkg;
             lo_byte = (x << 6) < dst ? dst : (x << 6);
             hi_byte = ((x << 6) + 63) > (dst + 64'(len) - 1) ? (dst + 64'(len) - 1) : ((x << 6) + 63);
             r.enables[i] = range_enables(int'(lo_byte[5:0]), int'(hi_byte[5:0]));
-            line = '0;
+            // Source bytes as earlier transactions leave them (R4 on source reads)
+            line        = '0;
+            r.loose[i]  = '0;
             for (addr_t b = lo_byte; b <= hi_byte; b++) begin
-              line[8*b[5:0] +: 8] = initial_image.read_byte(t.source + offset + (b - dst));
+              addr_t from;
+              from = t.source + offset + (b - dst);
+              line[8*b[5:0] +: 8] = applied.read_byte(from);
+              if (own_destination(t, from)) r.loose[i][b[5:0]] = 1'b1;
             end
             r.data[i]        = line;
             r.source_low[i]  = (t.source + offset + (lo_byte - dst)) >> 6;
             r.source_high[i] = (t.source + offset + (hi_byte - dst)) >> 6;
+            source_lines[r.source_low[i]]  = 1'b1;
+            source_lines[r.source_high[i]] = 1'b1;
 
             // Old line: the image before this transaction, plus any prefix of the
             // earlier segments' writes to the line (that order is free)
@@ -601,10 +619,30 @@ package sgw_ref_pkg;
           w.number  = t.number;
           w.enables = r.enables[i];
           w.data    = r.data[i];
+          r.write_index[i] = line_writes[x].size();
           line_writes[x].push_back(w);
           applied.write(x, r.data[i], r.enables[i]);
         end
       end
+    endfunction
+
+    // Whether a byte lies in one of the transaction's own destination segments
+    function bit own_destination(sgw_txn t, addr_t byte_address);
+      foreach (t.seg_destination[j]) begin
+        if (byte_address >= t.seg_destination[j] && byte_address < t.seg_destination[j] + 64'(t.seg_length[j])) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Takes the bytes that the block wrote where the model leaves them open
+    function void adopt(sgw_record r, int i, line_t written);
+      addr_t x;
+      line_t mask;
+      x    = r.first_line + 64'(i);
+      mask = '0;
+      for (int k = 0; k < 64; k++) mask[8*k +: 8] = {8{r.loose[i][k]}};
+      r.data[i] = (r.data[i] & ~mask) | (written & mask);
+      line_writes[x][r.write_index[i]].data = r.data[i];
     endfunction
 
     function sgw_record record_by_seq(int seq);

@@ -204,8 +204,12 @@ module pinhel_sgw #(
   logic [RW-1:0]                 staged_rec;
   logic [57:0]                   r4_line;
   logic [57:0]                   r4_end_line;
-  logic [RW-1:0]                 r4_txn_first;
+  logic [RW-1:0]                 r4_rec;
   logic                          r4_hazard;
+  logic [57:0]                   r4_src_line;
+  logic [57:0]                   r4_src_end_line;
+  logic [RW-1:0]                 r4_src_rec;
+  logic                          r4_src_hazard;
 
   // write tags and retirement
   logic          tag_valid;
@@ -343,8 +347,12 @@ module pinhel_sgw #(
     .stage_base_slot  (stage_base_slot),
     .r4_line          (r4_line),
     .r4_end_line      (r4_end_line),
-    .r4_txn_first     (r4_txn_first),
+    .r4_rec           (r4_rec),
     .r4_hazard        (r4_hazard),
+    .r4_src_line      (r4_src_line),
+    .r4_src_end_line  (r4_src_end_line),
+    .r4_src_rec       (r4_src_rec),
+    .r4_src_hazard    (r4_src_hazard),
     .param_valid      (param_valid),
     .param_rec        (param_rec),
     .param_rotate     (param_rotate),
@@ -470,10 +478,12 @@ module pinhel_sgw #(
   ) u_tracker (
     .clk              (clk),
     .rst_n            (clk_rst_n),
+    .scan_en          (scan_en),
     .draining         (draining),
     .ack_valid        (pf_ack_valid_q),
     .ack_tag          (pf_ack_tag_q),
     .write_presented  (mw_valid),
+    .write_tag        (mw_tag),
     .pf_flush         (pf_flush),
     .alloc_valid      (alloc_valid),
     .alloc_line       (alloc_line),
@@ -494,8 +504,12 @@ module pinhel_sgw #(
     .staged_rec       (staged_rec),
     .r4_line          (r4_line),
     .r4_end_line      (r4_end_line),
-    .r4_txn_first     (r4_txn_first),
+    .r4_rec           (r4_rec),
     .r4_hazard        (r4_hazard),
+    .r4_src_line      (r4_src_line),
+    .r4_src_end_line  (r4_src_end_line),
+    .r4_src_rec       (r4_src_rec),
+    .r4_src_hazard    (r4_src_hazard),
     .rec_valid        (rec_valid),
     .rec_line         (rec_line),
     .rec_end_line     (rec_end_line),

@@ -68,6 +68,7 @@ module sgw_completion (
   logic        head_ok;
   logic        head_ready;
   logic        out_space;
+  logic        entry_clk;
 
   assign read_now     = (head_state == H_EMPTY) && (unread_count != '0);
   assign head_ok      = (head_entry[33:32] == 2'd0);
@@ -110,10 +111,15 @@ module sgw_completion (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_state == H_READ) begin
-      head_entry <= txn_rd_data[35:0];
-    end
+  sgw_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (head_state == H_READ),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    head_entry <= txn_rd_data[35:0];
   end
 
   // ==========================================================================

@@ -178,15 +178,15 @@ module sgw_log_builder #(
   // ==========================================================================
 
   logic             take_header_slot;
-  logic [7:0][63:0] crc_lanes;
-  logic [3:0][63:0] small_lanes;
+  logic [2:0][63:0] small_lanes;
   logic             s1_valid;
   logic [1:0]       s1_op;
   logic             s1_first;
   logic             s1_last;
   logic [RW-1:0]    s1_index;
   logic [7:0][31:0] s1_partial;
-  logic [7:0][31:0] lane_partial;
+  logic [7:0][31:0] old_partial;
+  logic [7:0][31:0] small_partial;
   logic             s1_clk;
 
   localparam logic [1:0] OP_OLD    = 2'd0;
@@ -205,22 +205,19 @@ module sgw_log_builder #(
     small_lanes[1] = take_commit_slot ? {16'd0, commit_tag, commit_txn} :
                                         {8'd0, 1'b0, intake_lines, intake_tag, header_txn};
     small_lanes[2] = take_commit_slot ? 64'd0 : {6'd0, intake_line};
-    small_lanes[3] = '0;
-    for (int k = 0; k < 8; k++) begin
-      if (old_valid) begin
-        crc_lanes[k] = old_data[64*k +: 64];
-      end else if (k < 3) begin
-        crc_lanes[k] = small_lanes[k];
-      end else begin
-        crc_lanes[k] = '0;
-      end
-    end
   end
 
+  // Partials of the returned line and of the header or commit lanes are
+  // formed apart, so the late return valid selects 32-bit results only.
   for (genvar k = 0; k < 8; k++) begin : g_lane
     for (genvar j = 0; j < 32; j++) begin : g_bit
       localparam logic [63:0] MASK = lane_mask(k, j);
-      assign lane_partial[k][j] = ^(crc_lanes[k] & MASK);
+      assign old_partial[k][j] = ^(old_data[64*k +: 64] & MASK);
+      if (k < 3) begin : g_small
+        assign small_partial[k][j] = ^(small_lanes[k] & MASK);
+      end else begin : g_zero
+        assign small_partial[k][j] = 1'b0;
+      end
     end
   end
 
@@ -240,27 +237,23 @@ module sgw_log_builder #(
   );
 
   always_ff @(posedge s1_clk) begin
-    s1_partial <= lane_partial;
+    s1_partial <= old_valid ? old_partial : small_partial;
     s1_op      <= old_valid ? OP_OLD : (take_commit_slot ? OP_COMMIT : OP_HEADER);
     s1_first   <= old_first;
     s1_last    <= old_last;
     s1_index   <= old_valid ? old_ptr : pending_tail;
   end
 
+  logic intake_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_tail    <= '0;
-      old_ptr         <= '0;
-      old_count       <= '0;
-      header_sequence <= '0;
-      header_txn      <= '0;
+      pending_tail <= '0;
+      old_ptr      <= '0;
+      old_count    <= '0;
     end else begin
       if (take_header_slot) begin
-        pending_tail    <= pending_tail + 1'b1;
-        header_sequence <= header_sequence + 1'b1;
-        if (intake_last) begin
-          header_txn <= header_txn + 1'b1;
-        end
+        pending_tail <= pending_tail + 1'b1;
       end
       if (old_valid && old_last) begin
         old_ptr   <= old_ptr + 1'b1;
@@ -271,8 +264,20 @@ module sgw_log_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_header_slot) begin
+  sgw_clock_gate u_intake_gate (
+    .clk       (clk),
+    .enable    (!rst_n || take_header_slot),
+    .scan_en   (scan_en),
+    .gated_clk (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    if (!rst_n) begin
+      header_sequence <= '0;
+      header_txn      <= '0;
+    end else begin
+      header_sequence             <= header_sequence + 1'b1;
+      header_txn                  <= header_txn + 32'(intake_last);
       pending_lines[pending_tail] <= intake_lines;
     end
   end
@@ -281,13 +286,19 @@ module sgw_log_builder #(
   // CRC stage 2: combine with the running state
   // ==========================================================================
 
-  logic [31:0] partial_sum;
-  logic [31:0] state;
-  logic [31:0] state_in;
-  logic [31:0] state_effect;
-  logic        finish_valid;
-  logic [31:0] finish_state;
+  logic [31:0]   partial_sum;
+  logic [31:0]   state;
+  logic [31:0]   state_in;
+  logic [31:0]   state_effect;
+  logic          finish_valid;
+  logic [31:0]   finish_state;
   logic [RW-1:0] finish_index;
+  logic          state_load;
+  logic          finish_load;
+  logic          commit_load;
+  logic          state_clk;
+  logic          finish_clk;
+  logic          commit_crc_clk;
 
   always_comb begin
     partial_sum = '0;
@@ -296,7 +307,10 @@ module sgw_log_builder #(
     end
   end
 
-  assign state_in = s1_first ? CRC_INIT : state;
+  assign state_in    = s1_first ? CRC_INIT : state;
+  assign state_load  = s1_valid && (s1_op == OP_OLD);
+  assign finish_load = state_load && s1_last;
+  assign commit_load = s1_valid && (s1_op == OP_COMMIT);
 
   for (genvar j = 0; j < 32; j++) begin : g_state
     localparam logic [63:0] MASK = lane_mask(0, j);
@@ -308,8 +322,8 @@ module sgw_log_builder #(
       finish_valid     <= 1'b0;
       commit_crc_valid <= 1'b0;
     end else begin
-      finish_valid <= s1_valid && (s1_op == OP_OLD) && s1_last;
-      if (s1_valid && (s1_op == OP_COMMIT)) begin
+      finish_valid <= finish_load;
+      if (commit_load) begin
         commit_crc_valid <= 1'b1;
       end else if (commit_grant) begin
         commit_crc_valid <= 1'b0;
@@ -317,20 +331,56 @@ module sgw_log_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid && (s1_op == OP_OLD)) begin
-      state <= partial_sum ^ state_effect;
+  sgw_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_load),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    state <= partial_sum ^ state_effect;
+  end
+
+  sgw_clock_gate u_finish_gate (
+    .clk       (clk),
+    .enable    (finish_load),
+    .scan_en   (scan_en),
+    .gated_clk (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
+    finish_state <= partial_sum ^ state_effect;
+    finish_index <= s1_index;
+  end
+
+  sgw_clock_gate u_commit_crc_gate (
+    .clk       (clk),
+    .enable    (commit_load),
+    .scan_en   (scan_en),
+    .gated_clk (commit_crc_clk)
+  );
+
+  always_ff @(posedge commit_crc_clk) begin
+    commit_crc <= ~(partial_sum ^ INIT_EFFECT);
+  end
+
+  for (genvar e = 0; e < RS; e++) begin : g_partial
+    logic        partial_clk;
+    logic [31:0] partial;
+
+    sgw_clock_gate u_partial_gate (
+      .clk       (clk),
+      .enable    (s1_valid && (s1_op == OP_HEADER) && (s1_index == RW'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+      partial <= partial_sum;
     end
-    if (s1_valid && (s1_op == OP_OLD) && s1_last) begin
-      finish_state <= partial_sum ^ state_effect;
-      finish_index <= s1_index;
-    end
-    if (s1_valid && (s1_op == OP_HEADER)) begin
-      pending_partial[s1_index] <= partial_sum;
-    end
-    if (s1_valid && (s1_op == OP_COMMIT)) begin
-      commit_crc <= ~(partial_sum ^ INIT_EFFECT);
-    end
+
+    assign pending_partial[e] = partial;
   end
 
   // ==========================================================================
@@ -348,10 +398,22 @@ module sgw_log_builder #(
     assign finish_effect[j] = ^(finish_state & MASK[31:0]);
   end
 
-  always_ff @(posedge clk) begin
-    if (finish_valid) begin
-      header_queue[header_tail] <= ~(pending_partial[finish_index] ^ finish_effect);
+  for (genvar e = 0; e < 4; e++) begin : g_header
+    logic        header_clk;
+    logic [31:0] crc;
+
+    sgw_clock_gate u_header_gate (
+      .clk       (clk),
+      .enable    (finish_valid && (header_tail == 2'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      crc <= ~(pending_partial[finish_index] ^ finish_effect);
     end
+
+    assign header_queue[e] = crc;
   end
 
   always_ff @(posedge clk) begin
@@ -385,37 +447,32 @@ module sgw_log_builder #(
   logic        restart_d;
   logic [32:0] head_sum;
   logic        head_wrap_pending;
+  logic        count_clk;
+  logic        sum_clk;
+  logic        position_clk;
+  logic        pending_clk;
+  logic        txn_clk;
+  logic        tail_clk;
+  logic        head_clk;
+  logic        head_sum_clk;
+  logic        retire_take;
+  logic        commit_take;
+
+  assign retire_take = (commit_state == C_IDLE) && retire_valid;
+  assign commit_take = (commit_state == C_OFFER) && commit_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      commit_state     <= C_IDLE;
-      position         <= '0;
-      position_sum     <= '0;
-      retire_was_last  <= 1'b0;
-      records          <= '0;
-      txn_lines        <= '0;
-      commit_txn       <= '0;
-      commit_tag       <= '0;
-      commit_pending   <= 1'b0;
-      pending_position <= '0;
-      pending_freed    <= '0;
-      has_commit       <= 1'b0;
-      log_tail         <= '0;
+      commit_state   <= C_IDLE;
+      commit_pending <= 1'b0;
     end else begin
       case (commit_state)
         C_IDLE: begin
           if (retire_valid) begin
-            position_sum    <= {1'b0, position} + 33'(retire_lines) + 33'd1;
-            retire_was_last <= retire_last;
-            records         <= records + 1'b1;
-            txn_lines       <= txn_lines + 32'(retire_lines) + 32'd1;
-            commit_tag      <= retire_tag;
-            commit_state    <= C_WRAP;
+            commit_state <= C_WRAP;
           end
         end
         C_WRAP: begin
-          position     <= (position_sum >= {1'b0, cfg_log_size}) ? 32'(position_sum - {1'b0, cfg_log_size}) :
-                                                                 position_sum[31:0];
           commit_state <= retire_was_last ? C_WAIT : C_IDLE;
         end
         C_WAIT: begin
@@ -435,20 +492,8 @@ module sgw_log_builder #(
         end
         C_OFFER: begin
           if (commit_grant) begin
-            commit_pending   <= 1'b1;
-            pending_position <= position;
-            pending_freed    <= txn_lines + 32'(has_commit);
-            position_sum     <= {1'b0, position} + 33'd1;
-            commit_state     <= C_STEP;
+            commit_state <= C_STEP;
           end
-        end
-        C_STEP: begin
-          position     <= (position_sum >= {1'b0, cfg_log_size}) ? 32'(position_sum - {1'b0, cfg_log_size}) :
-                                                                 position_sum[31:0];
-          records      <= '0;
-          txn_lines    <= '0;
-          commit_txn   <= commit_txn + 1'b1;
-          commit_state <= C_IDLE;
         end
         default: begin
           commit_state <= C_IDLE;
@@ -456,14 +501,122 @@ module sgw_log_builder #(
       endcase
       if (commit_acked) begin
         commit_pending <= 1'b0;
-        log_tail       <= pending_position;
-        has_commit     <= 1'b1;
+      end else if (commit_take) begin
+        commit_pending <= 1'b1;
       end
-      if (cfg_log_restart) begin
-        position   <= '0;
-        log_tail   <= '0;
-        has_commit <= 1'b0;
-      end
+    end
+  end
+
+  // Records and lines of the open transaction
+  sgw_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (!rst_n || retire_take || (commit_state == C_STEP)),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n || !retire_take) begin
+      records   <= '0;
+      txn_lines <= '0;
+    end else begin
+      records   <= records + 1'b1;
+      txn_lines <= txn_lines + 32'(retire_lines) + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_was_last <= 1'b0;
+      commit_tag      <= '0;
+    end else if (retire_take) begin
+      retire_was_last <= retire_last;
+      commit_tag      <= retire_tag;
+    end
+  end
+
+  // Log position, stepped through position_sum
+  sgw_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (!rst_n || retire_take || commit_take),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (!rst_n) begin
+      position_sum <= '0;
+    end else if (retire_take) begin
+      position_sum <= {1'b0, position} + 33'(retire_lines) + 33'd1;
+    end else begin
+      position_sum <= {1'b0, position} + 33'd1;
+    end
+  end
+
+  sgw_clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (!rst_n || cfg_log_restart || (commit_state == C_WRAP) || (commit_state == C_STEP)),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (!rst_n || cfg_log_restart) begin
+      position <= '0;
+    end else begin
+      position <= (position_sum >= {1'b0, cfg_log_size}) ? 32'(position_sum - {1'b0, cfg_log_size}) :
+                                                         position_sum[31:0];
+    end
+  end
+
+  // Commit record in flight
+  sgw_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (!rst_n || commit_take),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (!rst_n) begin
+      pending_position <= '0;
+      pending_freed    <= '0;
+    end else begin
+      pending_position <= position;
+      pending_freed    <= txn_lines + 32'(has_commit);
+    end
+  end
+
+  sgw_clock_gate u_txn_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (commit_state == C_STEP)),
+    .scan_en   (scan_en),
+    .gated_clk (txn_clk)
+  );
+
+  always_ff @(posedge txn_clk) begin
+    if (!rst_n) begin
+      commit_txn <= '0;
+    end else begin
+      commit_txn <= commit_txn + 1'b1;
+    end
+  end
+
+  // The tail stays on the newest acknowledged commit record.
+  sgw_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (!rst_n || cfg_log_restart || commit_acked),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    if (!rst_n || cfg_log_restart) begin
+      log_tail   <= '0;
+      has_commit <= 1'b0;
+    end else begin
+      log_tail   <= pending_position;
+      has_commit <= 1'b1;
     end
   end
 
@@ -474,35 +627,59 @@ module sgw_log_builder #(
   // ==========================================================================
 
   // The acknowledge of a commit record frees the lines of its records and
-  // the previous commit record, which is no longer the newest.
+  // the previous commit record, which is no longer the newest. A grant is
+  // taken off the free count one cycle late. The walker asks again no
+  // sooner than four cycles after a grant, so it never sees the stale count.
+  logic [7:0] space_taken;
+
   assign space_grant = space_request && ({24'd0, space_need} <= free_lines);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_lines        <= cfg_log_size;
+      space_taken       <= '0;
       restart_d         <= 1'b0;
-      log_head          <= '0;
-      head_sum          <= '0;
       head_wrap_pending <= 1'b0;
     end else begin
-      restart_d <= cfg_log_restart;
+      restart_d   <= cfg_log_restart;
+      space_taken <= space_grant ? space_need : 8'd0;
       if (cfg_log_restart || restart_d) begin
         free_lines <= cfg_log_size;
       end else begin
-        free_lines <= free_lines - (space_grant ? 32'(space_need) : 32'd0) +
-                                   (commit_acked ? pending_freed : 32'd0);
+        free_lines <= free_lines - 32'(space_taken) + (commit_acked ? pending_freed : 32'd0);
       end
-      if (cfg_log_restart) begin
-        log_head          <= '0;
-        head_wrap_pending <= 1'b0;
-      end else if (space_grant) begin
-        head_sum          <= {1'b0, log_head} + 33'(space_need);
-        head_wrap_pending <= 1'b1;
-      end else if (head_wrap_pending) begin
-        log_head          <= (head_sum >= {1'b0, cfg_log_size}) ? 32'(head_sum - {1'b0, cfg_log_size}) :
-                                                                head_sum[31:0];
-        head_wrap_pending <= 1'b0;
-      end
+      head_wrap_pending <= space_grant && !cfg_log_restart;
+    end
+  end
+
+  sgw_clock_gate u_head_sum_gate (
+    .clk       (clk),
+    .enable    (!rst_n || space_grant),
+    .scan_en   (scan_en),
+    .gated_clk (head_sum_clk)
+  );
+
+  always_ff @(posedge head_sum_clk) begin
+    if (!rst_n) begin
+      head_sum <= '0;
+    end else begin
+      head_sum <= {1'b0, log_head} + 33'(space_need);
+    end
+  end
+
+  sgw_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (!rst_n || cfg_log_restart || head_wrap_pending),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n || cfg_log_restart) begin
+      log_head <= '0;
+    end else begin
+      log_head <= (head_sum >= {1'b0, cfg_log_size}) ? 32'(head_sum - {1'b0, cfg_log_size}) :
+                                                     head_sum[31:0];
     end
   end
 

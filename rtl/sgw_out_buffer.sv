@@ -32,27 +32,47 @@ module sgw_out_buffer #(
   localparam int CW  = $clog2(CAP + 1);
 
   // ==========================================================================
+  // Registered ready and pop of the last edge
+  // ==========================================================================
+
+  logic ready_q;
+  logic valid_d;
+  logic popped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      valid_d <= 1'b0;
+    end else begin
+      ready_q <= port_ready;
+      valid_d <= port_valid;
+    end
+  end
+
+  // The ring pointers settle one cycle late from the registered ready, so the
+  // raw ready pin reaches only the output gate enable, port_valid and ready_q.
+  assign popped = port_valid && (!valid_d || ready_q);
+
+  // ==========================================================================
   // Skid entries
   // ==========================================================================
 
   logic [DEPTH-1:0][WIDTH-1:0] entry_data;
   logic [DEPTH-1:0][SIDE-1:0]  entry_side;
-  logic [PW-1:0]               head;
   logic [PW-1:0]               tail;
-  logic [CW-1:0]               fill;
-  logic                        fifo_empty;
-  logic                        load_out;
-  logic                        fifo_push;
-  logic                        fifo_pop;
+  logic [PW-1:0]               head_q;
+  logic [CW-1:0]               count_q;
+  logic [PW-1:0]               head;
+  logic [CW-1:0]               count;
+  logic                        ring_empty;
 
-  assign fifo_empty = (fill == '0);
+  assign head       = !popped                     ? head_q :
+                      (head_q == PW'(DEPTH - 1)) ? '0     : head_q + 1'b1;
+  assign count      = count_q - CW'(popped);
+  assign ring_empty = (count == '0);
 
-  // The output register reloads whenever it is empty or its word leaves at
-  // this edge. This is the only use of the raw ready pin.
-  assign load_out  = !port_valid || port_ready;
-  assign fifo_push = push_valid && !(load_out && fifo_empty);
-  assign fifo_pop  = load_out && !fifo_empty;
-
+  // Every push is written at the tail, also one that goes straight to the
+  // output register; its entry is then popped at the same edge.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] data;
@@ -76,17 +96,15 @@ module sgw_out_buffer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
-      tail <= '0;
-      fill <= '0;
+      tail    <= '0;
+      head_q  <= '0;
+      count_q <= '0;
     end else begin
-      if (fifo_push) begin
+      if (push_valid) begin
         tail <= (tail == PW'(DEPTH - 1)) ? '0 : tail + 1'b1;
       end
-      if (fifo_pop) begin
-        head <= (head == PW'(DEPTH - 1)) ? '0 : head + 1'b1;
-      end
-      fill <= fill + CW'(fifo_push) - CW'(fifo_pop);
+      head_q  <= head;
+      count_q <= count + CW'(push_valid);
     end
   end
 
@@ -94,26 +112,31 @@ module sgw_out_buffer #(
   // Output register
   // ==========================================================================
 
+  logic            load_out;
+  logic            next_valid;
   logic            out_clk;
   logic [SIDE-1:0] out_side;
 
+  assign load_out   = !port_valid || port_ready;
+  assign next_valid = push_valid || !ring_empty;
+
   sgw_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (load_out && (push_valid || !fifo_empty)),
+    .enable    (load_out && next_valid),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    port_data <= fifo_empty ? push_data : entry_data[head];
-    out_side  <= fifo_empty ? push_side : entry_side[head];
+    port_data <= ring_empty ? push_data : entry_data[head];
+    out_side  <= ring_empty ? push_side : entry_side[head];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else if (load_out) begin
-      port_valid <= push_valid || !fifo_empty;
+      port_valid <= next_valid;
     end
   end
 
@@ -121,19 +144,7 @@ module sgw_out_buffer #(
   // Acceptance and credit
   // ==========================================================================
 
-  logic            ready_q;
-  logic            valid_d;
-  logic [CW-1:0]   in_flight;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-      valid_d <= 1'b0;
-    end else begin
-      ready_q <= port_ready;
-      valid_d <= port_valid;
-    end
-  end
+  logic [CW-1:0] in_flight;
 
   always_ff @(posedge clk) begin
     accepted_side <= out_side;

@@ -43,6 +43,7 @@ module sgw_read_port (
   // ==========================================================================
 
   logic       out_space;
+  logic       drain_q;
   logic [6:0] outstanding;
   logic [5:0] next_tag;
   logic       can_issue;
@@ -54,7 +55,17 @@ module sgw_read_port (
   logic [1:0] issue_route;
   logic       returned;
 
-  assign can_issue  = !draining && out_space && (outstanding != 7'd64);
+  // Local copy of the drain flag, one cycle late. No read is outstanding at
+  // either end of the window, so the extra cycle changes nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_q <= 1'b1;
+    end else begin
+      drain_q <= draining;
+    end
+  end
+
+  assign can_issue  = !drain_q && out_space && (outstanding != 7'd64);
   assign take_desc  = can_issue && desc_request;
   assign take_old   = can_issue && !desc_request && old_request && !(src_request && prefer_src);
   assign take_src   = can_issue && !desc_request && src_request && !take_old;
@@ -118,18 +129,28 @@ module sgw_read_port (
   // ==========================================================================
 
   // Returns come back in request order, so the route of the next one is
-  // read ahead into a register and the steering needs no table lookup.
+  // read ahead into a one-hot register and the steering needs no lookup.
   logic [63:0][1:0] route;
   logic [5:0]       return_tag;
-  logic [1:0]       next_route;
+  logic [5:0]       ahead_tag;
+  logic [1:0]       ahead_route;
+  logic [3:1]       next_route;
+  logic             route_clk;
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      route[next_tag] <= issue_route;
-    end
+  sgw_clock_gate u_route_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (route_clk)
+  );
+
+  always_ff @(posedge route_clk) begin
+    route[next_tag] <= issue_route;
   end
 
-  assign returned = mrs_valid && !draining;
+  assign returned    = mrs_valid && !drain_q;
+  assign ahead_tag   = returned ? return_tag + 1'b1 : return_tag;
+  assign ahead_route = (issue && (next_tag == ahead_tag)) ? issue_route : route[ahead_tag];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,17 +160,15 @@ module sgw_read_port (
       if (returned) begin
         return_tag <= return_tag + 1'b1;
       end
-      if (issue && (next_tag == (returned ? return_tag + 1'b1 : return_tag))) begin
-        next_route <= issue_route;
-      end else begin
-        next_route <= route[returned ? return_tag + 1'b1 : return_tag];
-      end
+      next_route[ROUTE_DESC] <= (ahead_route == ROUTE_DESC);
+      next_route[ROUTE_OLD]  <= (ahead_route == ROUTE_OLD);
+      next_route[ROUTE_SRC]  <= (ahead_route == ROUTE_SRC);
     end
   end
 
-  assign ret_desc = returned && (next_route == ROUTE_DESC);
-  assign ret_old  = returned && (next_route == ROUTE_OLD);
-  assign ret_src  = returned && (next_route == ROUTE_SRC);
+  assign ret_desc = returned && next_route[ROUTE_DESC];
+  assign ret_old  = returned && next_route[ROUTE_OLD];
+  assign ret_src  = returned && next_route[ROUTE_SRC];
 
   // ==========================================================================
   // Trace source 1

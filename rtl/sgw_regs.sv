@@ -90,6 +90,7 @@ module sgw_regs #(
   logic        error_count_load;
   logic        ack_clk;
   logic        log_base_lo_clk;
+  logic        log_base_hi_clk;
   logic        log_size_clk;
   logic        trace_mask_clk;
   logic        trace_match_clk;
@@ -134,13 +135,14 @@ module sgw_regs #(
     req_seen    <= req_delayed;
   end
 
-  // A request cut by either reset is settled well inside the reset. Its toggle
-  // reaches req_delayed within four clk cycles, and the acknowledge reaches the
-  // hclk side within four hclk cycles. A clk reset held for the minimum 16 clk
-  // and 8 hclk cycles outlasts the latest toggle that the hclk side can still
-  // issue before it sees the reset (three hclk cycles plus four clk cycles).
-  // An hclk reset of that length outlasts the acknowledge of a request issued
-  // just before it (four clk plus four hclk cycles).
+  // A request cut by either reset is settled well inside the reset. Assertion
+  // reaches the logic 2 or 3 edges after the pin and release 4 or 5 edges
+  // after it. The latest toggle that the hclk side can issue before it sees a
+  // clk reset lands in req_delayed about 7 clk plus 3 hclk cycles after the
+  // pin falls (14 ns), well before the clk side leaves a reset of the minimum
+  // 20 ns. After an hclk reset pin falls, the slave can toggle for 2 more hclk
+  // edges, and that acknowledge is back within 6 hclk plus 4 clk cycles
+  // (19 ns), before the slave leaves a reset of the minimum length.
   assign access       = rst_n && hclk_ready && (req_delayed ^ req_seen);
   assign read_access  = access && !req_write;
   assign write_access = access && req_write;
@@ -168,7 +170,6 @@ module sgw_regs #(
       ack_toggle      <= 1'b0;
       cfg_enable      <= 1'b1;
       cfg_log_restart <= 1'b0;
-      log_base_hi     <= LOG_BASE_HI_RESET;
       trace_source    <= '0;
       trace_arm       <= 1'b0;
       trace_post      <= '0;
@@ -185,10 +186,6 @@ module sgw_regs #(
 
       if (write_access && req_word == WORD_CTRL) begin
         cfg_enable <= req_wdata[0];
-      end
-
-      if (log_base_hi_load) begin
-        log_base_hi <= req_wdata[25:0];
       end
 
       if (write_access && req_word == WORD_TRACE_CTRL) begin
@@ -219,6 +216,18 @@ module sgw_regs #(
 
   always_ff @(posedge log_base_lo_clk) begin
     log_base_lo <= rst_n ? req_wdata : LOG_BASE_LO_RESET;
+  end
+
+  // Upper part of the 58-bit LOG_BASE, gated like the lower word
+  sgw_clock_gate u_log_base_hi_gate (
+    .clk       (clk),
+    .enable    (log_base_hi_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (log_base_hi_clk)
+  );
+
+  always_ff @(posedge log_base_hi_clk) begin
+    log_base_hi <= rst_n ? req_wdata[25:0] : LOG_BASE_HI_RESET;
   end
 
   sgw_clock_gate u_log_size_gate (

@@ -58,8 +58,12 @@ module sgw_walker #(
   output logic [5:0]                        stage_base_slot,
   output logic [57:0]                       r4_line,
   output logic [57:0]                       r4_end_line,
-  output logic [$clog2(RECORD_SLOTS)-1:0]   r4_txn_first,
+  output logic [$clog2(RECORD_SLOTS)-1:0]   r4_rec,
   input  logic                              r4_hazard,
+  output logic [57:0]                       r4_src_line,
+  output logic [57:0]                       r4_src_end_line,
+  output logic [$clog2(RECORD_SLOTS)-1:0]   r4_src_rec,
+  input  logic                              r4_src_hazard,
   // aligner parameters
   output logic                              param_valid,
   output logic [$clog2(RECORD_SLOTS)-1:0]   param_rec,
@@ -199,6 +203,8 @@ module sgw_walker #(
   logic        restart;
   logic [63:0] restart_addr;
   logic        fetch_stop;
+  logic        fetch_stale;
+  logic        fetch_clk;
   logic        line_clk;
   logic        desc_take;
 
@@ -223,10 +229,30 @@ module sgw_walker #(
     line_buffer <= ret_data;
   end
 
+  // A read granted in the cycle of a restart belongs to the old chain, so
+  // its return is discarded like one already outstanding.
+  assign fetch_stale = desc_grant || (fetch_outstanding && !ret_desc);
+
+  sgw_clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (!rst_n || restart || fetch_stop || desc_grant),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    if (!rst_n) begin
+      fetch_line <= '0;
+    end else if (restart || fetch_stop) begin
+      fetch_line <= restart_addr[63:6];
+    end else begin
+      fetch_line <= fetch_line + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_active      <= 1'b0;
-      fetch_line        <= '0;
       fetch_skip        <= '0;
       fetch_outstanding <= 1'b0;
       fetch_discard     <= 1'b0;
@@ -238,10 +264,9 @@ module sgw_walker #(
       pf_count          <= '0;
     end else if (restart || fetch_stop) begin
       fetch_active      <= restart;
-      fetch_line        <= restart_addr[63:6];
       fetch_skip        <= restart_addr[5:4];
-      fetch_discard     <= fetch_outstanding && !ret_desc;
-      fetch_outstanding <= fetch_outstanding && !ret_desc;
+      fetch_discard     <= fetch_stale;
+      fetch_outstanding <= fetch_stale;
       line_valid        <= 1'b0;
       pf_wr_ptr         <= '0;
       pf_rd_ptr         <= '0;
@@ -249,7 +274,6 @@ module sgw_walker #(
     end else begin
       if (desc_grant) begin
         fetch_outstanding <= 1'b1;
-        fetch_line        <= fetch_line + 1'b1;
         fetch_skip        <= '0;
         issue_skip        <= fetch_skip;
       end
@@ -302,6 +326,14 @@ module sgw_walker #(
   logic               chain_ends;
   logic [15:0]        command_id;
 
+  logic               desc_clk;
+  logic               head_clk;
+  logic               sum_clk;
+  logic               head_bad;
+  logic               segment_bad;
+  logic               head_load;
+  logic               segment_load;
+
   assign desc_addr   = desc[63:0];
   assign desc_length = desc[95:64];
   assign desc_tag    = desc[111:96];
@@ -309,6 +341,60 @@ module sgw_walker #(
   assign desc_last   = desc[114];
   assign desc_count  = desc[124:120];
   assign command_id  = queue_id[queue_head];
+
+  assign head_bad     = (desc_kind != KIND_HEAD) || (desc_count == '0) || (desc_count > 5'd16) ||
+                        (desc_length == '0);
+  assign segment_bad  = (desc_kind != KIND_SEGMENT) || (desc_length == '0) ||
+                        (desc_last != (5'(seg_index) == head_count - 5'd1));
+  assign head_load    = (state == W_DECODE) && (desc_kind != KIND_LINK) && expect_head && !head_bad;
+  assign segment_load = (state == W_DECODE) && (desc_kind != KIND_LINK) && !expect_head && !segment_bad;
+
+  sgw_clock_gate u_desc_gate (
+    .clk       (clk),
+    .enable    (state == W_DESC_WAIT),
+    .scan_en   (scan_en),
+    .gated_clk (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    desc <= pf_rd_data;
+  end
+
+  sgw_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (!rst_n || head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_source <= '0;
+      head_length <= '0;
+      head_last   <= 1'b0;
+      head_count  <= '0;
+    end else begin
+      head_source <= desc_addr;
+      head_length <= desc_length;
+      head_last   <= desc_last;
+      head_count  <= desc_count;
+    end
+  end
+
+  sgw_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (!rst_n || head_load || segment_load),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (!rst_n || head_load) begin
+      length_sum <= '0;
+    end else begin
+      length_sum <= length_sum + 33'(desc_length);
+    end
+  end
 
   for (genvar s = 0; s < 16; s++) begin : g_seg
     logic        seg_clk;
@@ -394,14 +480,93 @@ module sgw_walker #(
   assign space_need     = 8'(rec_lines_calc) + 8'd1 + 8'(rec_txn_last);
   assign log_stall      = (state == W_REC_SPACE) && !space_grant;
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      sq_rec[sq_tail]      <= alloc_id;
-      sq_line[sq_tail]     <= src_addr[63:6];
-      sq_lines[sq_tail]    <= rec_src_lines;
-      sq_arrivals[sq_tail] <= rec_lines_calc + 7'(rec_skip_first);
-      sq_skip[sq_tail]     <= rec_skip_first;
-      sq_rotate[sq_tail]   <= rec_rotate;
+  for (genvar e = 0; e < SD; e++) begin : g_sq
+    logic          entry_clk;
+    logic [RW-1:0] rec;
+    logic [57:0]   line;
+    logic [6:0]    lines;
+    logic [6:0]    arrivals;
+    logic          skip;
+    logic [5:0]    rotate;
+
+    sgw_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (allocate && (sq_tail == SW'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      rec      <= alloc_id;
+      line     <= src_addr[63:6];
+      lines    <= rec_src_lines;
+      arrivals <= rec_lines_calc + 7'(rec_skip_first);
+      skip     <= rec_skip_first;
+      rotate   <= rec_rotate;
+    end
+
+    assign sq_rec[e]      = rec;
+    assign sq_line[e]     = line;
+    assign sq_lines[e]    = lines;
+    assign sq_arrivals[e] = arrivals;
+    assign sq_skip[e]     = skip;
+    assign sq_rotate[e]   = rotate;
+  end
+
+  // Record position within the segment and the source buffer
+  logic position_clk;
+  logic source_clk;
+  logic end_clk;
+
+  sgw_clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (state == W_REC_LOAD) || allocate),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (!rst_n) begin
+      dest_addr <= '0;
+      remaining <= '0;
+    end else if (state == W_REC_LOAD) begin
+      dest_addr <= seg_addr[seg_index];
+      remaining <= seg_length[seg_index];
+    end else begin
+      dest_addr <= dest_addr + 64'(rec_length);
+      remaining <= remaining - 32'(rec_length);
+    end
+  end
+
+  sgw_clock_gate u_source_gate (
+    .clk       (clk),
+    .enable    (!rst_n || txn_write || allocate),
+    .scan_en   (scan_en),
+    .gated_clk (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
+    if (!rst_n) begin
+      src_addr <= '0;
+    end else if (txn_write) begin
+      src_addr <= head_source;
+    end else begin
+      src_addr <= src_addr + 64'(rec_length);
+    end
+  end
+
+  sgw_clock_gate u_end_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (state == W_REC_CALC_3)),
+    .scan_en   (scan_en),
+    .gated_clk (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    if (!rst_n) begin
+      rec_end_line_calc <= '0;
+    end else begin
+      rec_end_line_calc <= dest_addr[63:6] + 58'(rec_lines_calc);
     end
   end
 
@@ -430,29 +595,15 @@ module sgw_walker #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == W_DESC_WAIT) begin
-      desc <= pf_rd_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= W_IDLE;
       expect_head   <= 1'b1;
-      head_source   <= '0;
-      head_length   <= '0;
       head_tag      <= '0;
-      head_last     <= 1'b0;
-      head_count    <= '0;
       seg_index     <= '0;
-      length_sum    <= '0;
       bound_lines   <= '0;
       bound         <= '0;
       status        <= '0;
       chain_ends    <= 1'b0;
-      dest_addr     <= '0;
-      src_addr      <= '0;
-      remaining     <= '0;
       rec_length    <= '0;
       rec_lines_calc     <= '0;
       rec_last_byte_calc <= '0;
@@ -461,7 +612,6 @@ module sgw_walker #(
       rec_rotate         <= '0;
       rec_txn_last       <= 1'b0;
       rec_seg_last       <= 1'b0;
-      rec_end_line_calc  <= '0;
       rec_txn_first      <= 1'b0;
     end else begin
       case (state)
@@ -485,28 +635,20 @@ module sgw_walker #(
             state <= W_DESC_READ;
           end else if (expect_head) begin
             head_tag <= (desc_kind == KIND_HEAD) ? desc_tag : 16'd0;
-            if ((desc_kind != KIND_HEAD) || (desc_count == '0) || (desc_count > 5'd16) ||
-                (desc_length == '0)) begin
+            if (head_bad) begin
               status     <= 2'd1;
               chain_ends <= 1'b1;
               state      <= W_TXN_WRITE;
             end else begin
-              head_source <= desc_addr;
-              head_length <= desc_length;
-              head_last   <= desc_last;
-              head_count  <= desc_count;
               seg_index   <= '0;
-              length_sum  <= '0;
               expect_head <= 1'b0;
             end
           end else begin
-            if ((desc_kind != KIND_SEGMENT) || (desc_length == '0) ||
-                (desc_last != (5'(seg_index) == head_count - 5'd1))) begin
+            if (segment_bad) begin
               status     <= 2'd1;
               chain_ends <= 1'b1;
               state      <= W_TXN_WRITE;
             end else begin
-              length_sum <= length_sum + 33'(desc_length);
               if (5'(seg_index) == head_count - 5'd1) begin
                 state <= W_CHECK_SUM;
               end else begin
@@ -541,7 +683,6 @@ module sgw_walker #(
         W_TXN_WRITE: begin
           if (!txn_full) begin
             seg_index     <= '0;
-            src_addr      <= head_source;
             rec_txn_first <= 1'b1;
             if (status == 2'd0) begin
               state <= W_REC_LOAD;
@@ -553,9 +694,7 @@ module sgw_walker #(
           end
         end
         W_REC_LOAD: begin
-          dest_addr <= seg_addr[seg_index];
-          remaining <= seg_length[seg_index];
-          state     <= W_REC_CALC_1;
+          state <= W_REC_CALC_1;
         end
         W_REC_CALC_1: begin
           rec_length <= (remaining < 32'(rec_cap)) ? remaining[12:0] : rec_cap;
@@ -572,8 +711,7 @@ module sgw_walker #(
           state              <= W_REC_CALC_3;
         end
         W_REC_CALC_3: begin
-          rec_end_line_calc <= dest_addr[63:6] + 58'(rec_lines_calc);
-          state             <= W_REC_SPACE;
+          state <= W_REC_SPACE;
         end
         W_REC_SPACE: begin
           if (space_grant) begin
@@ -583,9 +721,6 @@ module sgw_walker #(
         W_REC_ALLOC: begin
           if (allocate) begin
             rec_txn_first <= 1'b0;
-            dest_addr     <= dest_addr + 64'(rec_length);
-            src_addr      <= src_addr + 64'(rec_length);
-            remaining     <= remaining - 32'(rec_length);
             if (rec_txn_last) begin
               state <= chain_ends ? W_CHAIN_END : W_DESC_READ;
             end else if (rec_seg_last) begin
@@ -615,49 +750,44 @@ module sgw_walker #(
   logic [RW-1:0] old_ptr;
   logic [RW:0]   old_pending;
   logic          old_active;
-  logic          old_settle;
+  logic [1:0]    old_settle;
   logic [57:0]   old_addr;
   logic [57:0]   old_end;
   logic [6:0]    old_remaining;
-  logic [RW-1:0] old_txn_first;
   logic [2:0]    log_open;
   logic [6:0]    logbuf_free;
   logic          old_start;
+  logic          old_clk;
+  logic          old_end_clk;
 
-  assign old_start    = !old_active && (old_pending != '0) && (log_open != 3'd4);
-  assign old_request  = old_active && !old_settle && !r4_hazard && (logbuf_free != '0);
-  assign old_line     = old_addr;
-  assign r4_line      = old_addr;
-  assign r4_end_line  = old_end;
-  assign r4_txn_first = old_txn_first;
+  // The hazard answer takes two registered stages, so the first two cycles
+  // of a record only settle it. The check covers the record's remaining
+  // lines, so an answer for an earlier address still holds after a grant.
+  assign old_start   = !old_active && (old_pending != '0) && (log_open != 3'd4);
+  assign old_request = old_active && (old_settle == '0) && !r4_hazard && (logbuf_free != '0);
+  assign old_line    = old_addr;
+  assign r4_line     = old_addr;
+  assign r4_end_line = old_end;
+  assign r4_rec      = old_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       old_ptr       <= '0;
       old_pending   <= '0;
       old_active    <= 1'b0;
-      old_settle    <= 1'b0;
-      old_addr      <= '0;
-      old_end       <= '0;
+      old_settle    <= '0;
       old_remaining <= '0;
-      old_txn_first <= '0;
       log_open      <= '0;
       logbuf_free   <= 7'd64;
     end else begin
       old_pending <= old_pending + (RW+1)'(allocate) - (RW+1)'(old_start);
       log_open    <= log_open + 3'(old_start) - 3'(header_done);
       logbuf_free <= logbuf_free - 7'(old_grant) + 7'(logbuf_freed);
-      old_settle  <= old_start;
+      old_settle  <= {old_settle[0], old_start};
       if (old_start) begin
         old_active    <= 1'b1;
-        old_addr      <= rec_line[old_ptr];
-        old_end       <= rec_end_line[old_ptr];
         old_remaining <= rec_lines[old_ptr];
-        if (rec_first[old_ptr]) begin
-          old_txn_first <= old_ptr;
-        end
       end else if (old_grant) begin
-        old_addr      <= old_addr + 1'b1;
         old_remaining <= old_remaining - 1'b1;
         if (old_remaining == 7'd1) begin
           old_active <= 1'b0;
@@ -667,13 +797,47 @@ module sgw_walker #(
     end
   end
 
+  sgw_clock_gate u_old_gate (
+    .clk       (clk),
+    .enable    (!rst_n || old_start || old_grant),
+    .scan_en   (scan_en),
+    .gated_clk (old_clk)
+  );
+
+  always_ff @(posedge old_clk) begin
+    if (!rst_n) begin
+      old_addr <= '0;
+    end else if (old_start) begin
+      old_addr <= rec_line[old_ptr];
+    end else begin
+      old_addr <= old_addr + 1'b1;
+    end
+  end
+
+  sgw_clock_gate u_old_end_gate (
+    .clk       (clk),
+    .enable    (!rst_n || old_start),
+    .scan_en   (scan_en),
+    .gated_clk (old_end_clk)
+  );
+
+  always_ff @(posedge old_end_clk) begin
+    if (!rst_n) begin
+      old_end <= '0;
+    end else begin
+      old_end <= rec_end_line[old_ptr];
+    end
+  end
+
   // ==========================================================================
   // Source-line read stream
   // ==========================================================================
 
   logic          src_active;
+  logic [1:0]    src_settle;
   logic [RW-1:0] src_rec;
   logic [57:0]   src_addr_line;
+  logic [57:0]   src_end;
   logic [6:0]    src_lines_left;
   logic [6:0]    src_arrivals_left;
   logic          src_skip;
@@ -681,13 +845,22 @@ module sgw_walker #(
   logic [5:0]    reserve_ptr;
   logic          src_start;
   logic          src_reserve;
+  logic          src_clk;
+  logic          src_end_clk;
   logic [127:0]  trace_next;
 
+  // Records take staging entries one after another in allocation order, so
+  // a younger record never holds entries that an older one waits for. The
+  // source lines get the same registered hazard check as the old lines.
   assign src_start   = !src_active && (sq_fill != '0) && !param_full;
   assign sq_pop      = src_start;
   assign src_reserve = !src_skip;
-  assign src_request = src_active && ((stage_free != '0) || src_skip);
+  assign src_request = src_active && (src_settle == '0) && !r4_src_hazard && ((stage_free != '0) || src_skip);
   assign src_line    = src_addr_line;
+
+  assign r4_src_line     = src_addr_line;
+  assign r4_src_end_line = src_end;
+  assign r4_src_rec      = src_rec;
 
   assign param_valid      = src_start;
   assign param_rec        = sq_rec[sq_head];
@@ -704,8 +877,8 @@ module sgw_walker #(
       sq_tail           <= '0;
       sq_fill           <= '0;
       src_active        <= 1'b0;
+      src_settle        <= '0;
       src_rec           <= '0;
-      src_addr_line     <= '0;
       src_lines_left    <= '0;
       src_arrivals_left <= '0;
       src_skip          <= 1'b0;
@@ -720,29 +893,60 @@ module sgw_walker #(
       end
       sq_fill    <= sq_fill + (SW+1)'(allocate) - (SW+1)'(sq_pop);
       stage_free <= stage_free - 7'(src_grant && src_reserve) + 7'(stage_reclaim);
+      src_settle <= {src_settle[0], src_start};
       if (src_grant && src_reserve) begin
         reserve_ptr <= reserve_ptr + 1'b1;
       end
       if (src_start) begin
         src_active        <= 1'b1;
         src_rec           <= sq_rec[sq_head];
-        src_addr_line     <= sq_line[sq_head];
         src_lines_left    <= sq_lines[sq_head];
         src_arrivals_left <= sq_arrivals[sq_head];
         src_skip          <= sq_skip[sq_head];
       end else if (src_grant) begin
         src_skip          <= 1'b0;
         src_arrivals_left <= src_arrivals_left - 1'b1;
-        // The last source line is read again when the record needs one more
-        // arrival than it has source lines, so every staged line has one.
         if (src_lines_left != 7'd1) begin
           src_lines_left <= src_lines_left - 1'b1;
-          src_addr_line  <= src_addr_line + 1'b1;
         end
         if (src_arrivals_left == 7'd1) begin
           src_active <= 1'b0;
         end
       end
+    end
+  end
+
+  // The last source line is read again when the record needs one more
+  // arrival than it has source lines, so every staged line has one.
+  sgw_clock_gate u_src_gate (
+    .clk       (clk),
+    .enable    (!rst_n || src_start || (src_grant && (src_lines_left != 7'd1))),
+    .scan_en   (scan_en),
+    .gated_clk (src_clk)
+  );
+
+  always_ff @(posedge src_clk) begin
+    if (!rst_n) begin
+      src_addr_line <= '0;
+    end else if (src_start) begin
+      src_addr_line <= sq_line[sq_head];
+    end else begin
+      src_addr_line <= src_addr_line + 1'b1;
+    end
+  end
+
+  sgw_clock_gate u_src_end_gate (
+    .clk       (clk),
+    .enable    (!rst_n || src_start),
+    .scan_en   (scan_en),
+    .gated_clk (src_end_clk)
+  );
+
+  always_ff @(posedge src_end_clk) begin
+    if (!rst_n) begin
+      src_end <= '0;
+    end else begin
+      src_end <= sq_line[sq_head] + 58'(sq_lines[sq_head]);
     end
   end
 

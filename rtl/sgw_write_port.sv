@@ -86,6 +86,7 @@ module sgw_write_port #(
   // ==========================================================================
 
   logic [RW-1:0] log_rec;
+  logic [RS-1:0] log_select;
   logic [6:0]    log_index;
   logic [31:0]   log_position;
   logic [31:0]   log_size_m1;
@@ -94,42 +95,85 @@ module sgw_write_port #(
   logic [5:0]    logbuf_rd_ptr;
   logic [31:0]   header_sequence;
   logic [31:0]   header_txn;
+  logic          log_valid;
+  logic          log_last;
+  logic [6:0]    log_lines;
+  logic [15:0]   log_tag;
+  logic [57:0]   log_line;
   logic          log_line_ready;
   logic          log_header_ready;
   logic          log_ready;
   logic          log_at_end;
 
+  // log_select is a one-hot copy of log_rec. A binary select of these fields
+  // fanned out to several hundred mux inputs and was too slow.
+  always_comb begin
+    log_valid = 1'b0;
+    log_last  = 1'b0;
+    log_lines = '0;
+    log_tag   = '0;
+    log_line  = '0;
+    for (int r = 0; r < RS; r++) begin
+      log_valid = log_valid | (log_select[r] & rec_valid[r]);
+      log_last  = log_last  | (log_select[r] & rec_last[r]);
+      log_lines = log_lines | ({7{log_select[r]}} & rec_lines[r]);
+      log_tag   = log_tag   | ({16{log_select[r]}} & rec_tag[r]);
+      log_line  = log_line  | ({58{log_select[r]}} & rec_line[r]);
+    end
+  end
+
   assign log_at_end       = (log_position == log_size_m1);
-  assign log_line_ready   = rec_valid[log_rec] && !log_skip && (log_index != rec_lines[log_rec]) &&
-                            (logbuf_count != '0);
-  assign log_header_ready = rec_valid[log_rec] && !log_skip && (log_index == rec_lines[log_rec]) &&
-                            header_valid;
+  assign log_line_ready   = log_valid && !log_skip && (log_index != log_lines) && (logbuf_count != '0);
+  assign log_header_ready = log_valid && !log_skip && (log_index == log_lines) && header_valid;
   assign log_ready        = log_line_ready || log_header_ready;
 
   // ==========================================================================
   // Data candidate, oldest record first
   // ==========================================================================
 
-  logic [2*RS-1:0] ready_twice;
-  logic [RS-1:0]   ready_rotated;
-  logic            data_any;
-  logic [RW-1:0]   data_offset;
-  logic [RW-1:0]   data_rec;
+  logic [RS-1:0] from_oldest;
+  logic [RS-1:0] ready_upper;
+  logic [RS-1:0] data_pick;
+  logic          data_any;
+  logic [RW-1:0] data_rec;
+  logic [57:0]   data_line;
+  logic [6:0]    data_lines;
+  logic [6:0]    data_issued;
+  logic [5:0]    data_slot;
+  logic [5:0]    data_first_byte;
+  logic [5:0]    data_last_byte;
 
-  assign ready_twice   = {data_ready, data_ready};
-  assign ready_rotated = ready_twice[{1'b0, oldest} +: RS];
-  assign data_any      = |data_ready;
-
+  // The first ready record at or above the oldest slot, else the first ready
+  // one below it, as a one-hot pick.
   always_comb begin
-    data_offset = '0;
-    for (int r = RS - 1; r >= 0; r--) begin
-      if (ready_rotated[r]) begin
-        data_offset = RW'(r);
-      end
+    for (int r = 0; r < RS; r++) begin
+      from_oldest[r] = (RW'(r) >= oldest);
     end
   end
 
-  assign data_rec = oldest + data_offset;
+  assign ready_upper = data_ready & from_oldest;
+  assign data_pick   = (ready_upper != '0) ? (ready_upper & (~ready_upper + 1'b1)) :
+                                             (data_ready & (~data_ready + 1'b1));
+  assign data_any    = |data_ready;
+
+  always_comb begin
+    data_rec        = '0;
+    data_line       = '0;
+    data_lines      = '0;
+    data_issued     = '0;
+    data_slot       = '0;
+    data_first_byte = '0;
+    data_last_byte  = '0;
+    for (int r = 0; r < RS; r++) begin
+      data_rec        = data_rec        | ({RW{data_pick[r]}} & RW'(r));
+      data_line       = data_line       | ({58{data_pick[r]}} & rec_line[r]);
+      data_lines      = data_lines      | ({7{data_pick[r]}} & rec_lines[r]);
+      data_issued     = data_issued     | ({7{data_pick[r]}} & rec_issued[r]);
+      data_slot       = data_slot       | ({6{data_pick[r]}} & rec_next_slot[r]);
+      data_first_byte = data_first_byte | ({6{data_pick[r]}} & rec_first_byte[r]);
+      data_last_byte  = data_last_byte  | ({6{data_pick[r]}} & rec_last_byte[r]);
+    end
+  end
 
   // ==========================================================================
   // Arbitration: commit, then data, then log
@@ -155,42 +199,71 @@ module sgw_write_port #(
   assign header_pop   = take_log && log_header_ready;
   assign logbuf_freed = take_log && !log_header_ready;
 
+  logic header_take;
+  logic position_clk;
+  logic header_clk;
+
+  assign header_take = take_log && log_header_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      log_rec         <= '0;
-      log_index       <= '0;
-      log_position    <= '0;
-      log_skip        <= 1'b0;
-      logbuf_count    <= '0;
-      logbuf_rd_ptr   <= '0;
-      header_sequence <= '0;
-      header_txn      <= '0;
-      log_size_m1     <= '0;
+      log_rec       <= '0;
+      log_select    <= RS'(1);
+      log_index     <= '0;
+      log_skip      <= 1'b0;
+      logbuf_count  <= '0;
+      logbuf_rd_ptr <= '0;
+      log_size_m1   <= '0;
     end else begin
       log_size_m1  <= cfg_log_size - 1'b1;
       logbuf_count <= logbuf_count + 7'(logbuf_written) - 7'(logbuf_freed);
       if (logbuf_freed) begin
         logbuf_rd_ptr <= logbuf_rd_ptr + 1'b1;
       end
-      if (cfg_log_restart) begin
-        log_position <= '0;
-      end else if (take_log || log_skip) begin
-        log_position <= log_at_end ? '0 : log_position + 1'b1;
-      end
-      if (take_log && log_header_ready) begin
-        log_index       <= '0;
-        log_rec         <= log_rec + 1'b1;
-        log_skip        <= rec_last[log_rec];
-        header_sequence <= header_sequence + 1'b1;
-        if (rec_last[log_rec]) begin
-          header_txn <= header_txn + 1'b1;
-        end
+      if (header_take) begin
+        log_index  <= '0;
+        log_rec    <= log_rec + 1'b1;
+        log_select <= {log_select[RS-2:0], log_select[RS-1]};
+        log_skip   <= log_last;
       end else begin
         log_skip <= 1'b0;
         if (take_log) begin
           log_index <= log_index + 1'b1;
         end
       end
+    end
+  end
+
+  // Wide counters on gated clocks, opened in reset to take their reset value
+  sgw_clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (!rst_n || cfg_log_restart || take_log || log_skip),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (!rst_n || cfg_log_restart) begin
+      log_position <= '0;
+    end else begin
+      log_position <= log_at_end ? '0 : log_position + 1'b1;
+    end
+  end
+
+  sgw_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (!rst_n || header_take),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (!rst_n) begin
+      header_sequence <= '0;
+      header_txn      <= '0;
+    end else begin
+      header_sequence <= header_sequence + 1'b1;
+      header_txn      <= log_last ? header_txn + 1'b1 : header_txn;
     end
   end
 
@@ -236,19 +309,19 @@ module sgw_write_port #(
     g_kind        <= grant_kind;
     g_rec         <= grant_rec;
     g_tag         <= tag_value;
-    g_stage_slot  <= rec_next_slot[data_rec];
+    g_stage_slot  <= data_slot;
     g_logbuf_slot <= logbuf_rd_ptr;
-    g_base        <= take_data ? rec_line[data_rec] : cfg_log_base;
-    g_offset      <= take_data   ? 32'(rec_issued[data_rec]) :
+    g_base        <= take_data ? data_line : cfg_log_base;
+    g_offset      <= take_data   ? 32'(data_issued) :
                      take_commit ? commit_position : log_position;
-    g_index       <= rec_issued[data_rec];
-    g_lines       <= take_data ? rec_lines[data_rec] : rec_lines[log_rec];
-    g_first_byte  <= rec_first_byte[data_rec];
-    g_last_byte   <= rec_last_byte[data_rec];
+    g_index       <= data_issued;
+    g_lines       <= take_data ? data_lines : log_lines;
+    g_first_byte  <= data_first_byte;
+    g_last_byte   <= data_last_byte;
     g_word1       <= take_commit ? commit_records : header_sequence;
     g_word2       <= take_commit ? commit_txn : header_txn;
-    g_txn_tag     <= take_commit ? commit_tag : rec_tag[log_rec];
-    g_dest_line   <= rec_line[log_rec];
+    g_txn_tag     <= take_commit ? commit_tag : log_tag;
+    g_dest_line   <= log_line;
     g_crc         <= take_commit ? commit_crc : header_crc;
   end
 
@@ -261,23 +334,33 @@ module sgw_write_port #(
   // ahead of an older one frees its slots only when the older one is read.
   logic [63:0] slot_read;
   logic [5:0]  reclaim_ptr;
+  logic        slot_clk;
 
   assign stage_reclaim = slot_read[reclaim_ptr];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_read   <= '0;
       reclaim_ptr <= '0;
-    end else begin
-      for (int s = 0; s < 64; s++) begin
-        if (stage_rd_en && (g_stage_slot == 6'(s))) begin
-          slot_read[s] <= 1'b1;
-        end else if (stage_reclaim && (reclaim_ptr == 6'(s))) begin
-          slot_read[s] <= 1'b0;
-        end
-      end
-      if (stage_reclaim) begin
-        reclaim_ptr <= reclaim_ptr + 1'b1;
+    end else if (stage_reclaim) begin
+      reclaim_ptr <= reclaim_ptr + 1'b1;
+    end
+  end
+
+  sgw_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (!rst_n || stage_rd_en || stage_reclaim),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    for (int s = 0; s < 64; s++) begin
+      if (!rst_n) begin
+        slot_read[s] <= 1'b0;
+      end else if (stage_rd_en && (g_stage_slot == 6'(s))) begin
+        slot_read[s] <= 1'b1;
+      end else if (stage_reclaim && (reclaim_ptr == 6'(s))) begin
+        slot_read[s] <= 1'b0;
       end
     end
   end

@@ -54,9 +54,9 @@ SV
 # Build
 # ============================================================================
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --timescale 1ns/1ps --top-module pinhel_sgw_tb -I"$root/tb" \
-  --build-jobs 4 -Mdir "$out/obj" -o bench \
+  --build-jobs 3 -Mdir "$out/obj" -o bench \
   "$out/cells.sv" "$root"/tb/macros/*.sv "${design_files[@]}" "${bench_files[@]}" \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log" >&2; echo "build_bench: Verilator failed" >&2; exit 1; }
 echo "$out/obj/bench"

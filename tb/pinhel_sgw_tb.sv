@@ -23,6 +23,7 @@ package sgw_tb_pkg;
     int        tag;
     int        kind;
     int        position;
+    int        line_index;
     sgw_record rec;
     sgw_txn    txn;
     bit        acked;
@@ -123,6 +124,45 @@ module pinhel_sgw_tb;
   // Single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
+  // ==========================================================================
+  // Pins as seen just before each edge
+  // ==========================================================================
+
+  // Every pin is sampled on the falling edge and used on the next rising edge.
+  // At the rising edge itself the DUT's flip-flops may already show their new
+  // values to the bench processes, depending on the simulator's order.
+  typedef struct packed {
+    logic         cmd_valid;
+    logic         cmd_ready;
+    logic         cpl_valid;
+    logic         cpl_ready;
+    logic [63:0]  cpl_data;
+    logic         mrq_valid;
+    logic         mrq_ready;
+    logic [57:0]  mrq_addr;
+    logic [5:0]   mrq_tag;
+    logic         mrs_valid;
+    logic [5:0]   mrs_tag;
+    logic         mw_valid;
+    logic         mw_ready;
+    logic [57:0]  mw_addr;
+    logic [6:0]   mw_tag;
+    logic [511:0] mw_data;
+    logic [63:0]  mw_be;
+    logic         pf_flush;
+    logic         pf_ack_valid;
+    logic [6:0]   pf_ack_tag;
+  } clk_pins_t;
+
+  typedef struct packed {
+    logic         hreadyout;
+    logic         hresp;
+    logic [31:0]  hrdata;
+  } ahb_pins_t;
+
+  clk_pins_t clk_pins;
+  ahb_pins_t ahb_pins;
+
   pinhel_sgw dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -173,6 +213,17 @@ module pinhel_sgw_tb;
   string  test_name;
   int     seed;
   real    period_ns;
+
+  // Inputs driven from tasks of the test flow change this long after the edge,
+  // because Verilator runs non-blocking assignments in initial blocks as
+  // blocking ones, which would race with the DUT's own sampling of the edge.
+  localparam real INPUT_HOLD_NS = 0.1;
+
+  // Latest edge, counted from the pin, at which the reset reaches the logic,
+  // and the edge at which the logic takes its first transfer after release
+  // (interface specification, section 8)
+  localparam int RESET_LANDS    = 3;
+  localparam int RELEASE_EDGES  = 5;
   int     hclk_phase_ps;
 
   int     mw_ready_pct;
@@ -224,6 +275,7 @@ module pinhel_sgw_tb;
   longint   next_write_id;
   longint   first_return [addr_t];
   longint   stale_ack_cycle [int];
+  bit       stale_planned;
   longint   last_return [addr_t];
 
   // Epoch model and log
@@ -263,6 +315,30 @@ module pinhel_sgw_tb;
   logic [63:0]  last_mw_be;
   logic [63:0]  last_cpl_data;
   bit       write_accepted_prev;
+
+  // Transfers taken in the first cycle of a ready pulse, and for rst_n the last
+  // edge with an accepted write and the first edge with quiet outputs
+  longint     pulse_accepts;
+  int         drain_acks;
+  bit         mw_ready_prev;
+  int         reset_write_edge;
+  int         reset_quiet_edge;
+
+  // The log position of a completed transaction's commit record, and when a
+  // later log write reused it
+  int         reuse_position;
+  longint     reuse_cycle;
+  bit         reuse_safe;
+
+  // Slow acknowledges: data writes to these lines, and writes of these kinds
+  // (bit WRITE_OLD to WRITE_DATA) of these transaction numbers
+  bit         slow_line [addr_t];
+  bit [4:0]   slow_kinds [int];
+
+  // One line whose reads and data writes are logged by cycle
+  addr_t      watch_line;
+  longint     watch_reads [$];
+  longint     watch_writes [$];
 
   // Host
   bit [127:0] cmd_queue [$];
@@ -322,6 +398,21 @@ module pinhel_sgw_tb;
     $finish;
   endtask
 
+  // Named checks, so that a log line shows which check covers a case
+  string check_name;
+  int    check_errors;
+
+  function automatic void check_begin(string name);
+    check_name   = name;
+    check_errors = errors;
+    $display("check %s: start at cycle %0d", name, cycle);
+  endfunction
+
+  function automatic void check_end(string detail);
+    if (errors == check_errors) $display("check %s: pass, %s", check_name, detail);
+    else $display("check %s: FAIL, %s", check_name, detail);
+  endfunction
+
   function automatic bit [511:0] byte_mask(bit [63:0] be);
     bit [511:0] mask;
     for (int k = 0; k < 64; k++) mask[8*k +: 8] = {8{be[k]}};
@@ -332,25 +423,61 @@ module pinhel_sgw_tb;
   // Clocks
   // ==========================================================================
 
+  realtime clk_rise_ns;
+  realtime hclk_rise_ns;
+  longint  clk_edges;
+  longint  hclk_edges;
+
   initial begin
     real high_ns;
-    clk = 1'b0;
+    clk         = 1'b0;
+    clk_rise_ns = 0.0;
+    clk_edges   = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
-      #(period_ns - high_ns) clk = 1'b1;
-      #(high_ns)             clk = 1'b0;
+      #(period_ns - high_ns);
+      clk_rise_ns = $realtime;
+      clk_edges++;
+      clk         = 1'b1;
+      #(high_ns)    clk = 1'b0;
     end
   end
 
   // The phase is set by the main initial block at time 0, so it is read just after
   initial begin
-    hclk = 1'b0;
+    hclk         = 1'b0;
+    hclk_rise_ns = 0.0;
+    hclk_edges   = 0;
     #0.005;
     #(hclk_phase_ps / 1000.0 + 0.005);
     forever begin
-      #1.25 hclk = 1'b1;
+      #1.25;
+      hclk_rise_ns = $realtime;
+      hclk_edges++;
+      hclk         = 1'b1;
       #1.25 hclk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Outputs change only at a rising edge of their own clock
+  // ==========================================================================
+
+  // A change between edges would be an output flip-flop with an asynchronous
+  // reset, or logic after the pin flip-flops, which the port timing forbids.
+  always @(cmd_ready, cpl_valid, cpl_data, mrq_valid, mrq_addr, mrq_tag, mw_valid, mw_addr, mw_tag, mw_data,
+           mw_be, pf_flush) begin
+    if ($realtime > 0.0 && $realtime != clk_rise_ns) begin
+      fail($sformatf("clk outputs changed %0.3f ns after the clk edge: mw_valid %b mw_addr %h mw_tag %h cpl_valid %b mrq_valid %b pf_flush %b",
+                     $realtime - clk_rise_ns, mw_valid, mw_addr, mw_tag, cpl_valid, mrq_valid, pf_flush));
+    end
+  end
+
+  always @(ahb_hreadyout, ahb_hresp, ahb_hrdata) begin
+    if ($realtime > 0.0 && $realtime != hclk_rise_ns) begin
+      fail($sformatf("AHB outputs changed %0.3f ns after the hclk edge: hreadyout %b hresp %b",
+                     $realtime - hclk_rise_ns, ahb_hreadyout, ahb_hresp));
     end
   end
 
@@ -362,11 +489,9 @@ module pinhel_sgw_tb;
     line_t line;
     line = persist.read(x);
     if (window_index.exists(x)) begin
-      foreach (window_index[x][i]) begin
-        sgw_write w;
-        w    = writes_by_id[window_index[x][i]];
-        line = merge_line(line, w.data, w.enables);
-      end
+      longint ids [$];
+      ids = window_index[x];
+      foreach (ids[i]) line = merge_line(line, writes_by_id[ids[i]].data, writes_by_id[ids[i]].enables);
     end
     return line;
   endfunction
@@ -469,19 +594,33 @@ module pinhel_sgw_tb;
     end
   endfunction
 
-  function automatic void crash_check(bit subset);
+  // Power loss now. Acknowledged writes are persistent, and of the others, by
+  // mode: none, a random subset, a random subset of the log writes only, all.
+  function automatic void crash_check(int mode);
     sgw_image crash;
     sgw_image restored;
     int       k;
+    string    when;
     crash = new(persist);
     foreach (window[i]) begin
-      if (window[i].acked || (subset && crash_rng.chance(50))) begin
-        crash.write(window[i].line, window[i].data, window[i].enables);
-      end
+      bit keep;
+      case (mode)
+        1:       keep = crash_rng.chance(50);
+        2:       keep = window[i].in_log && crash_rng.chance(50);
+        3:       keep = 1'b1;
+        default: keep = 1'b0;
+      endcase
+      if (window[i].acked || keep) crash.write(window[i].line, window[i].data, window[i].enables);
     end
     restored = new(crash);
     k = recover(restored, log_base, log_size, log_positions);
-    check_recovered(restored, k, subset ? "crash, some unacknowledged writes persistent" : "crash");
+    case (mode)
+      1:       when = "crash, some unacknowledged writes persistent";
+      2:       when = "crash, some unacknowledged log writes persistent";
+      3:       when = "crash, every accepted write persistent";
+      default: when = "crash";
+    endcase
+    check_recovered(restored, k, when);
     crash_checks++;
   endfunction
 
@@ -677,6 +816,7 @@ module pinhel_sgw_tb;
     end
     t     = ok_txns[commit_cursor];
     w.txn = t;
+    t.commit_presented_cycle = cycle;
     if (c !== commit_line(t.records.size(), t.number, t.tag)) begin
       fail($sformatf("commit record %h, expected %h (transaction %0d in order)", c[127:0],
                      commit_line(t.records.size(), t.number, t.tag), t.number));
@@ -699,17 +839,19 @@ module pinhel_sgw_tb;
     sgw_record oldest;
     int        i;
     int        slot;
+    int        pending [$];
     if (!pend_seq.exists(w.line) || pend_seq[w.line].size() == 0) begin
       fail($sformatf("data write to line %h matches no expected write", w.line));
       return;
     end
-    slot = -1;
-    foreach (pend_seq[w.line][k]) begin
+    slot    = -1;
+    pending = pend_seq[w.line];
+    foreach (pending[k]) begin
       sgw_record c;
       int        ci;
-      c  = model.record_by_seq(pend_seq[w.line][k]);
+      c  = model.record_by_seq(pending[k]);
       ci = pend_index[w.line][k];
-      if (w.enables == c.enables[ci] && ((w.data ^ c.data[ci]) & byte_mask(c.enables[ci])) == 0) begin
+      if (w.enables == c.enables[ci] && ((w.data ^ c.data[ci]) & byte_mask(c.enables[ci] & ~c.loose[ci])) == 0) begin
         slot = k;
         break;
       end
@@ -735,6 +877,7 @@ module pinhel_sgw_tb;
     w.rec        = r;
     w.txn        = r.txn;
     w.position   = slot;
+    w.line_index = i;
     if (!r.header_seen || r.log_acked != r.lines + 1) begin
       fail($sformatf("R1: data write to line %h of record %0d with %0d of %0d log writes acknowledged",
                      w.line, r.seq, r.log_acked, r.lines + 1));
@@ -770,6 +913,10 @@ module pinhel_sgw_tb;
     if (w.in_log) begin
       log_writes_epoch++;
       last_log_accept = cycle;
+      if (w.position == reuse_position && reuse_cycle < 0) begin
+        reuse_cycle = cycle;
+        reuse_safe  = have_commit && last_commit_position != reuse_position;
+      end
       if (!log_position_seen.exists(w.position)) begin
         log_position_seen[w.position] = 1'b1;
         log_positions.push_back(w.position);
@@ -814,6 +961,8 @@ module pinhel_sgw_tb;
           pend_index[w.line].delete(w.position);
           data_accepted[w.line] = data_accepted.exists(w.line) ? data_accepted[w.line] + 1 : 1;
           w.rec.data_written++;
+          if (w.rec.loose[w.line_index] != 0) model.adopt(w.rec, w.line_index, w.data);
+          if (w.line == watch_line) watch_writes.push_back(cycle);
         end
       end
       default: ;
@@ -840,13 +989,15 @@ module pinhel_sgw_tb;
         if (w.rec != null) begin
           w.rec.data_acked++;
           w.rec.txn.data_acked++;
+          if (w.rec.txn.data_acked == w.rec.txn.data_writes) w.rec.txn.data_acked_cycle = cycle;
         end
       end
       WRITE_COMMIT: begin
         if (w.txn != null) begin
           sgw_txn t;
           t = w.txn;
-          t.commit_acked = 1'b1;
+          t.commit_acked       = 1'b1;
+          t.commit_acked_cycle = cycle;
           foreach (t.records[r]) begin
             for (int i = 0; i <= t.records[r].lines; i++) begin
               live_txn.delete((t.records[r].header_position - t.records[r].lines + i + log_size) % log_size);
@@ -871,7 +1022,7 @@ module pinhel_sgw_tb;
     if (!latency_rule_on) return;
     staged = last_return.exists(r.source_low[0]) && last_return.exists(r.source_high[0]) &&
              last_return[r.source_low[0]] <= cycle - 12 && last_return[r.source_high[0]] <= cycle - 12;
-    port_idle = !mw_valid && mw_ready;
+    port_idle = !clk_pins.mw_valid && clk_pins.mw_ready;
     foreach (model.records[k]) begin
       if (model.records[k] != r && model.records[k].fence_clear &&
           model.records[k].data_written < model.records[k].lines) port_idle = 1'b0;
@@ -884,8 +1035,39 @@ module pinhel_sgw_tb;
   endfunction
 
   // ==========================================================================
+  // Ready patterns
+  // ==========================================================================
+
+  // Runs of ready high for 1 or 2 cycles and low for 1 to 3, so that half of
+  // the high runs are one-cycle pulses
+  typedef struct {
+    bit level;
+    int left;
+  } pulse_t;
+
+  bit     ready_pulses;
+  pulse_t mw_pulse;
+  pulse_t mrq_pulse;
+  pulse_t cpl_pulse;
+
+  function automatic bit ready_pulse(ref pulse_t p);
+    if (p.left <= 0) begin
+      p.level = !p.level;
+      p.left  = p.level ? int'(media_rng.range(1, 2)) : int'(media_rng.range(1, 3));
+    end
+    p.left--;
+    return p.level;
+  endfunction
+
+  // ==========================================================================
   // Acknowledge scheduling (media model's own 60-cycle bound)
   // ==========================================================================
+
+  // Writes that a directed check wants acknowledged at the bound
+  function automatic bit slow_write(sgw_write w);
+    if (w.kind == WRITE_DATA && slow_line.exists(w.line)) return 1'b1;
+    return w.txn != null && slow_kinds.exists(w.txn.number) && slow_kinds[w.txn.number][w.kind];
+  endfunction
 
   function automatic void schedule_ack(sgw_write w, longint flush_cycle);
     longint desired;
@@ -893,6 +1075,7 @@ module pinhel_sgw_tb;
     longint slot;
     deadline = flush_cycle + ACK_BOUND;
     desired  = flush_cycle + longint'(media_rng.range(round_trip_min, round_trip_max));
+    if (slow_write(w)) desired = deadline;
     if (desired > deadline) desired = deadline;
     slot = -1;
     for (longint s = desired; s <= deadline; s++) begin
@@ -919,6 +1102,49 @@ module pinhel_sgw_tb;
   // Clock edge: sample, check, answer
   // ==========================================================================
 
+  always @(negedge clk) begin
+    clk_pins.cmd_valid    = cmd_valid;
+    clk_pins.cmd_ready    = cmd_ready;
+    clk_pins.cpl_valid    = cpl_valid;
+    clk_pins.cpl_ready    = cpl_ready;
+    clk_pins.cpl_data     = cpl_data;
+    clk_pins.mrq_valid    = mrq_valid;
+    clk_pins.mrq_ready    = mrq_ready;
+    clk_pins.mrq_addr     = mrq_addr;
+    clk_pins.mrq_tag      = mrq_tag;
+    clk_pins.mrs_valid    = mrs_valid;
+    clk_pins.mrs_tag      = mrs_tag;
+    clk_pins.mw_valid     = mw_valid;
+    clk_pins.mw_ready     = mw_ready;
+    clk_pins.mw_addr      = mw_addr;
+    clk_pins.mw_tag       = mw_tag;
+    clk_pins.mw_data      = mw_data;
+    clk_pins.mw_be        = mw_be;
+    clk_pins.pf_flush     = pf_flush;
+    clk_pins.pf_ack_valid = pf_ack_valid;
+    clk_pins.pf_ack_tag   = pf_ack_tag;
+
+    // Stale acknowledge, for a tag that no accepted or presented write holds
+    if (stale_planned) begin
+      int t;
+      stale_planned = 1'b0;
+      t = int'(media_rng.range(0, 127));
+      if (!tag_owner.exists(t) && !(clk_pins.mw_valid && int'(clk_pins.mw_tag) == t)) begin
+        pf_ack_valid          = 1'b1;
+        pf_ack_tag            = 7'(t);
+        clk_pins.pf_ack_valid = 1'b1;
+        clk_pins.pf_ack_tag   = 7'(t);
+        stale_ack_cycle[t]    = cycle + 1;
+      end
+    end
+  end
+
+  always @(negedge hclk) begin
+    ahb_pins.hreadyout = ahb_hreadyout;
+    ahb_pins.hresp     = ahb_hresp;
+    ahb_pins.hrdata    = ahb_hrdata;
+  end
+
   always @(posedge clk) clk_edge();
 
   task automatic clk_edge();
@@ -944,61 +1170,79 @@ module pinhel_sgw_tb;
     logic         s_pf_ack_valid;
     logic [6:0]   s_pf_ack_tag;
     bit           judge;
+    bit           landing;
     bit           write_accepted;
     bit           stale_now;
     sgw_read      rd;
 
     s_rst_n        = rst_n;
-    s_cmd_valid    = cmd_valid;
-    s_cmd_ready    = cmd_ready;
-    s_cpl_valid    = cpl_valid;
-    s_cpl_ready    = cpl_ready;
-    s_cpl_data     = cpl_data;
-    s_mrq_valid    = mrq_valid;
-    s_mrq_ready    = mrq_ready;
-    s_mrq_addr     = mrq_addr;
-    s_mrq_tag      = mrq_tag;
-    s_mrs_valid    = mrs_valid;
-    s_mrs_tag      = mrs_tag;
-    s_mw_valid     = mw_valid;
-    s_mw_ready     = mw_ready;
-    s_mw_addr      = mw_addr;
-    s_mw_tag       = mw_tag;
-    s_mw_data      = mw_data;
-    s_mw_be        = mw_be;
-    s_pf_flush     = pf_flush;
-    s_pf_ack_valid = pf_ack_valid;
-    s_pf_ack_tag   = pf_ack_tag;
+    s_cmd_valid    = clk_pins.cmd_valid;
+    s_cmd_ready    = clk_pins.cmd_ready;
+    s_cpl_valid    = clk_pins.cpl_valid;
+    s_cpl_ready    = clk_pins.cpl_ready;
+    s_cpl_data     = clk_pins.cpl_data;
+    s_mrq_valid    = clk_pins.mrq_valid;
+    s_mrq_ready    = clk_pins.mrq_ready;
+    s_mrq_addr     = clk_pins.mrq_addr;
+    s_mrq_tag      = clk_pins.mrq_tag;
+    s_mrs_valid    = clk_pins.mrs_valid;
+    s_mrs_tag      = clk_pins.mrs_tag;
+    s_mw_valid     = clk_pins.mw_valid;
+    s_mw_ready     = clk_pins.mw_ready;
+    s_mw_addr      = clk_pins.mw_addr;
+    s_mw_tag       = clk_pins.mw_tag;
+    s_mw_data      = clk_pins.mw_data;
+    s_mw_be        = clk_pins.mw_be;
+    s_pf_flush     = clk_pins.pf_flush;
+    s_pf_ack_valid = clk_pins.pf_ack_valid;
+    s_pf_ack_tag   = clk_pins.pf_ack_tag;
     cycle++;
 
     // ------------------------------------------------------------------------
     // Reset and drain window
     // ------------------------------------------------------------------------
+    // The reset reaches the logic on edge 2 or 3 after the pin falls, so the
+    // transfers of edges 1 to 3 are real ones, and only from edge 4 on must the
+    // outputs be quiet. At edge 3 the outputs may already show the reset.
     if (!s_rst_n) begin
       rst_low_edges++;
       since_release = 0;
-      if (rst_low_edges >= 2) clk_reset_acted = 1'b1;
-      if (rst_low_edges == 1 && epoch_valid) begin
+      if (rst_low_edges == 1) cmd_queue.delete();
+      if (rst_low_edges == RESET_LANDS + 1 && epoch_valid) begin
         epoch_valid         = 1'b0;
         expect_epoch_switch = 1'b1;
-        cmd_queue.delete();
       end
     end else begin
       rst_low_edges = 0;
       if (clk_reset_acted) since_release++;
     end
-    judge = clk_reset_acted && (rst_low_edges >= 2 || since_release > 0);
+    judge   = clk_reset_acted;
+    landing = judge && rst_low_edges == RESET_LANDS;
+    if (rst_low_edges == RESET_LANDS) clk_reset_acted = 1'b1;
 
-    if (judge && rst_low_edges >= 2) begin
+    if (judge && rst_low_edges > RESET_LANDS) begin
       if (s_cmd_ready || s_cpl_valid || s_mrq_valid || s_mw_valid || s_pf_flush) begin
-        fail($sformatf("outputs active in rst_n: cmd_ready %b cpl_valid %b mrq_valid %b mw_valid %b pf_flush %b",
-                       s_cmd_ready, s_cpl_valid, s_mrq_valid, s_mw_valid, s_pf_flush));
+        fail($sformatf("outputs active %0d edges into rst_n: cmd_ready %b cpl_valid %b mrq_valid %b mw_valid %b pf_flush %b",
+                       rst_low_edges, s_cmd_ready, s_cpl_valid, s_mrq_valid, s_mw_valid, s_pf_flush));
       end
       s_mw_valid  = 1'b0;
       s_mrq_valid = 1'b0;
       s_cpl_valid = 1'b0;
       s_cmd_ready = 1'b0;
+      mw_pending  = 1'b0;
+      mrq_pending = 1'b0;
+      cpl_pending = 1'b0;
     end
+    if (!s_rst_n && rst_low_edges == 1) begin
+      reset_write_edge = 0;
+      reset_quiet_edge = 0;
+    end
+    if (!s_rst_n && reset_quiet_edge == 0 && !s_cmd_ready && !s_cpl_valid && !s_mrq_valid && !s_mw_valid && !s_pf_flush) begin
+      reset_quiet_edge = rst_low_edges;
+    end
+    if (landing && !s_mw_valid)  mw_pending  = 1'b0;
+    if (landing && !s_mrq_valid) mrq_pending = 1'b0;
+    if (landing && !s_cpl_valid) cpl_pending = 1'b0;
     if (judge && since_release >= 1 && since_release <= DRAIN_CYCLES) begin
       if (since_release == 1) begin
         drain_flush_seen = 1'b0;
@@ -1008,12 +1252,12 @@ module pinhel_sgw_tb;
         fail($sformatf("drain window cycle %0d: cmd_ready %b mrq_valid %b mw_valid %b",
                        since_release, s_cmd_ready, s_mrq_valid, s_mw_valid));
       end
-      if (s_pf_flush && since_release <= 6) drain_flush_seen = 1'b1;
-      if (since_release == 6 && !drain_flush_seen) fail("no pf_flush at the start of the drain window");
+      if (s_pf_flush && since_release <= RELEASE_EDGES + 3) drain_flush_seen = 1'b1;
+      if (since_release == RELEASE_EDGES + 3 && !drain_flush_seen) fail("no pf_flush at the start of the drain window");
     end
     if (judge && since_release > DRAIN_CYCLES && !drain_ready_seen) begin
       if (s_cmd_ready) drain_ready_seen = 1'b1;
-      else if (since_release == DRAIN_CYCLES + 8) fail("cmd_ready still 0 eight cycles after the drain window");
+      else if (since_release == DRAIN_CYCLES + RELEASE_EDGES + 4) fail("cmd_ready still 0 after the drain window");
     end
     if (expect_epoch_switch && since_release == 100) begin
       expect_epoch_switch = 1'b0;
@@ -1031,7 +1275,8 @@ module pinhel_sgw_tb;
         addr_t x;
         x = 64'(s_mrq_addr);
         if (read_tag_busy.exists(int'(s_mrq_tag))) fail($sformatf("read tag %0d reused before its return", s_mrq_tag));
-        if (epoch_valid && model.line_writes.exists(x)) begin
+        if (x == watch_line) watch_reads.push_back(cycle);
+        if (epoch_valid && model.line_writes.exists(x) && !model.source_lines.exists(x)) begin
           int k;
           int owner;
           int first;
@@ -1068,8 +1313,11 @@ module pinhel_sgw_tb;
       if (s_mw_ready && presented != null) begin
         accept_write(presented);
         write_accepted = 1'b1;
+        if (!mw_ready_prev) pulse_accepts++;
+        if (!s_rst_n) reset_write_edge = rst_low_edges;
       end
     end
+    mw_ready_prev = s_mw_ready;
     mw_pending   = judge && s_mw_valid && !s_mw_ready;
     last_mw_addr = s_mw_addr;
     last_mw_tag  = s_mw_tag;
@@ -1079,7 +1327,9 @@ module pinhel_sgw_tb;
     // ------------------------------------------------------------------------
     // Flush (R3) and acknowledges
     // ------------------------------------------------------------------------
-    if (judge && write_accepted_prev && !s_pf_flush && s_rst_n) fail("R3: no pf_flush in the cycle after an accepted write");
+    if (judge && write_accepted_prev && !s_pf_flush && (s_rst_n || rst_low_edges < RESET_LANDS)) begin
+      fail("R3: no pf_flush in the cycle after an accepted write");
+    end
     write_accepted_prev = write_accepted;
     if (s_pf_flush) begin
       foreach (uncovered[i]) schedule_ack(uncovered[i], cycle);
@@ -1090,6 +1340,7 @@ module pinhel_sgw_tb;
       trace_events0[cycle][67] = s_pf_ack_valid;
       if (s_pf_ack_valid) trace_events0[cycle][74:68] = s_pf_ack_tag;
     end
+    if (s_pf_ack_valid && judge && since_release >= 1 && since_release <= DRAIN_CYCLES) drain_acks++;
     if (s_pf_ack_valid && ack_now_id >= 0) begin
       if (writes_by_id.exists(ack_now_id)) acknowledge(writes_by_id[ack_now_id]);
     end
@@ -1155,9 +1406,10 @@ module pinhel_sgw_tb;
     // Latency rule, progress and crash checks
     // ------------------------------------------------------------------------
     foreach (latency_deadline[k]) begin
+      ack_to_write: assert (latency_deadline[k] >= cycle)
+        else fail($sformatf("section 7: record %0d has no data write within 6 cycles of the acknowledge at cycle %0d",
+                            latency_rec[k].seq, latency_rec[k].fence_clear_cycle));
       if (latency_deadline[k] < cycle) begin
-        fail($sformatf("section 7: record %0d has no data write within 6 cycles of the acknowledge at cycle %0d",
-                       latency_rec[k].seq, latency_rec[k].fence_clear_cycle));
         latency_rec.delete(k);
         latency_deadline.delete(k);
         break;
@@ -1170,10 +1422,11 @@ module pinhel_sgw_tb;
     if (epoch_valid && judge && progress_limit > 0 && next_completion < model.txns.size() &&
         cycle - last_progress > progress_limit) begin
       fail($sformatf("forward progress: no write, read or completion for %0d cycles", progress_limit));
+      show_progress();
       finish_run();
     end
     if (crash_every > 0 && epoch_valid && judge && cycle % crash_every == 0) begin
-      crash_check(crash_subset && ((cycle / crash_every) % 2 == 1));
+      crash_check(crash_subset ? int'((cycle / crash_every) % 4) : 0);
     end
 
     // ------------------------------------------------------------------------
@@ -1185,11 +1438,13 @@ module pinhel_sgw_tb;
     if (mw_low_cycles > 0) begin
       mw_ready <= 1'b0;
       mw_low_cycles--;
+    end else if (ready_pulses) begin
+      mw_ready <= !stale_now && ready_pulse(mw_pulse);
     end else begin
       mw_ready <= !stale_now && media_rng.chance(mw_ready_pct);
     end
-    mrq_ready <= media_rng.chance(mrq_ready_pct);
-    cpl_ready <= media_rng.chance(cpl_ready_pct);
+    mrq_ready <= ready_pulses ? ready_pulse(mrq_pulse) : media_rng.chance(mrq_ready_pct);
+    cpl_ready <= ready_pulses ? ready_pulse(cpl_pulse) : media_rng.chance(cpl_ready_pct);
 
     if (read_queue.size() > 0 && read_queue[0].due <= cycle + 1) begin
       rd = read_queue.pop_front();
@@ -1216,15 +1471,8 @@ module pinhel_sgw_tb;
       pf_ack_tag   <= 7'(w.tag);
       ack_now_id   = w.id;
     end else if (stale_now) begin
-      int t;
-      t = int'(media_rng.range(0, 127));
-      if (!tag_owner.exists(t) && !(s_mw_valid && int'(s_mw_tag) == t) && !(mw_valid && int'(mw_tag) == t)) begin
-        pf_ack_valid <= 1'b1;
-        pf_ack_tag   <= 7'(t);
-        stale_ack_cycle[t] = cycle + 1;
-      end else begin
-        pf_ack_valid <= 1'b0;
-      end
+      pf_ack_valid <= 1'b0;
+      stale_planned = 1'b1;
     end else begin
       pf_ack_valid <= 1'b0;
       if (junk_inputs) pf_ack_tag <= 7'(media_rng.next());
@@ -1234,6 +1482,28 @@ module pinhel_sgw_tb;
     if (cmd_queue.size() > 0) cmd_data <= cmd_queue[0];
     else if (junk_inputs) cmd_data <= {2{media_rng.next()}};
   endtask
+
+  // State of the epoch when a run stops making progress
+  function automatic void show_progress();
+    int open_records;
+    open_records = 0;
+    foreach (model.records[i]) begin
+      if (model.records[i].data_written < model.records[i].lines) open_records++;
+    end
+    $display("progress: %0d of %0d completions, %0d commands queued, %0d tags held, %0d reads outstanding, %0d records with data left",
+             next_completion, model.txns.size(), cmd_queue.size(), tag_owner.size(), read_queue.size(), open_records);
+    if (next_completion < model.txns.size()) begin
+      sgw_txn t;
+      t = model.txns[next_completion];
+      $display("progress: next completion is transaction %0d (tag %h, status %0d, %0d records, %0d of %0d data writes acknowledged)",
+               t.number, t.tag, t.status, t.records.size(), t.data_acked, t.data_writes);
+      foreach (t.records[r]) begin
+        $display("progress:   record %0d: %0d lines at %h, header %0d, log acknowledged %0d, data written %0d",
+                 t.records[r].seq, t.records[r].lines, t.records[r].first_line, t.records[r].header_seen,
+                 t.records[r].log_acked, t.records[r].data_written);
+      end
+    end
+  endfunction
 
   function automatic void check_completion(logic [63:0] data);
     sgw_txn     t;
@@ -1265,12 +1535,12 @@ module pinhel_sgw_tb;
     if (ahb_debug && hresetn) begin
       $display("%0t hclk: hsel %b htrans %0d haddr %h hwrite %b hsize %0d hwdata %h | hreadyout %b hresp %b hrdata %h",
                $realtime, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hsize, ahb_hwdata,
-               ahb_hreadyout, ahb_hresp, ahb_hrdata);
+               ahb_pins.hreadyout, ahb_pins.hresp, ahb_pins.hrdata);
     end
     if (!hresetn) begin
       hrst_low_edges++;
-      if (hrst_low_edges >= 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
-        fail($sformatf("in hresetn: ahb_hreadyout %b ahb_hresp %b", ahb_hreadyout, ahb_hresp));
+      if (hrst_low_edges > RESET_LANDS && (ahb_pins.hreadyout !== 1'b1 || ahb_pins.hresp !== 1'b0)) begin
+        fail($sformatf("in hresetn: ahb_hreadyout %b ahb_hresp %b", ahb_pins.hreadyout, ahb_pins.hresp));
       end
     end else begin
       hrst_low_edges = 0;
@@ -1282,24 +1552,32 @@ module pinhel_sgw_tb;
   // ==========================================================================
 
   task automatic ahb_idle();
-    ahb_hsel   <= 1'b0;
-    ahb_htrans <= 2'b00;
+    #(INPUT_HOLD_NS);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
   endtask
 
-  // One transfer; the address phase starts at the next hclk edge
+  // One transfer, driven after the next hclk edge
   task automatic ahb_access(input bit [11:0] address, input bit write, input bit [2:0] size,
                             input bit [31:0] wdata, output bit [31:0] rdata, output int result);
+    @(posedge hclk);
+    #(INPUT_HOLD_NS);
+    ahb_transfer(address, write, size, wdata, rdata, result);
+  endtask
+
+  // One transfer, driven at once, so its address phase is taken at the next hclk edge
+  task automatic ahb_transfer(input bit [11:0] address, input bit write, input bit [2:0] size,
+                              input bit [31:0] wdata, output bit [31:0] rdata, output int result);
     int waits;
     bit prev_resp;
     rdata  = 0;
     result = AHB_OKAY;
-    @(posedge hclk);
-    ahb_hsel   <= 1'b1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr  <= address;
-    ahb_hwrite <= write;
-    ahb_hsize  <= size;
-    ahb_hwdata <= 32'(rng.next());
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = address;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    ahb_hwdata = 32'(rng.next());
     do begin
       @(posedge hclk);
       if (!hresetn) begin
@@ -1307,11 +1585,12 @@ module pinhel_sgw_tb;
         result = AHB_CUT;
         return;
       end
-    end while (!ahb_hreadyout);
-    ahb_hsel   <= 1'b0;
-    ahb_htrans <= 2'b00;
-    ahb_haddr  <= 12'(rng.next());
-    ahb_hwdata <= wdata;
+    end while (!ahb_pins.hreadyout);
+    #(INPUT_HOLD_NS);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr  = 12'(rng.next());
+    ahb_hwdata = wdata;
     waits      = 0;
     prev_resp  = 1'b0;
     forever begin
@@ -1321,8 +1600,8 @@ module pinhel_sgw_tb;
         result = AHB_CUT;
         return;
       end
-      if (ahb_hreadyout) break;
-      prev_resp = ahb_hresp;
+      if (ahb_pins.hreadyout) break;
+      prev_resp = ahb_pins.hresp;
       waits++;
       if (waits > 1000) begin
         fail($sformatf("AHB access to %h gets no response", address));
@@ -1330,10 +1609,10 @@ module pinhel_sgw_tb;
         return;
       end
     end
-    rdata  = ahb_hrdata;
-    result = ahb_hresp ? AHB_ERROR : AHB_OKAY;
-    if (ahb_hresp && !(prev_resp && waits >= 1)) fail($sformatf("AHB ERROR to %h without its first cycle", address));
-    if (!ahb_hresp && prev_resp) fail($sformatf("AHB access to %h: ERROR cycle followed by OKAY", address));
+    rdata  = ahb_pins.hrdata;
+    result = ahb_pins.hresp ? AHB_ERROR : AHB_OKAY;
+    if (ahb_pins.hresp && !(prev_resp && waits >= 1)) fail($sformatf("AHB ERROR to %h without its first cycle", address));
+    if (!ahb_pins.hresp && prev_resp) fail($sformatf("AHB access to %h: ERROR cycle followed by OKAY", address));
   endtask
 
   task automatic reg_read(input bit [11:0] address, output bit [31:0] data);
@@ -1432,6 +1711,7 @@ module pinhel_sgw_tb;
     end
     foreach (model.line_writes[x]) begin
       int seen;
+      if (model.source_lines.exists(x)) continue;
       seen = old_reads_seen.exists(x) ? old_reads_seen[x] : 0;
       if (seen != model.line_writes[x].size()) begin
         fail($sformatf("line %h: %0d old-line reads, expected %0d", x, seen, model.line_writes[x].size()));
@@ -1503,8 +1783,11 @@ module pinhel_sgw_tb;
     media_rng = new(mix64(seed_mix ^ 64'h1));
     crash_rng = new(mix64(seed_mix ^ 64'h2));
 
-    rst_n        = 1'b0;
-    hresetn      = 1'b0;
+    // The resets fall just after time 0, before the first clock edge. A pin
+    // that is simply low from the start gives the synchronizers' asynchronous
+    // reset no edge, so their random start value would last until a clock edge.
+    rst_n        = 1'b1;
+    hresetn      = 1'b1;
     scan_en      = 1'b0;
     test_mode    = 1'b0;
     scan_in      = '0;
@@ -1539,6 +1822,7 @@ module pinhel_sgw_tb;
     cycle_limit         = 200000;
     link_pct            = 20;
     ack_now_id          = -1;
+    stale_planned       = 1'b0;
     last_due            = 0;
     next_write_id       = 0;
     mw_pending          = 1'b0;
@@ -1568,6 +1852,19 @@ module pinhel_sgw_tb;
     trace_log_on        = 1'b0;
     done_count          = 0;
     error_count         = 0;
+    watch_line          = '1;
+    ready_pulses        = 1'b0;
+    mw_pulse            = '{1'b1, 0};
+    mrq_pulse           = '{1'b1, 0};
+    cpl_pulse           = '{1'b1, 0};
+    pulse_accepts       = 0;
+    drain_acks          = 0;
+    mw_ready_prev       = 1'b0;
+    reset_write_edge    = 0;
+    reset_quiet_edge    = 0;
+    reuse_position      = -1;
+    reuse_cycle         = -1;
+    reuse_safe          = 1'b0;
     descriptor_next     = DESCRIPTOR_REGION;
     source_next         = SOURCE_REGION;
     destination_next    = DESTINATION_REGION;
@@ -1580,6 +1877,10 @@ module pinhel_sgw_tb;
     epoch_valid         = 1'b0;
     expect_epoch_switch = 1'b1;
     set_traffic(100, 100, 100, 4, 32, 4, 60);
+
+    #0.05;
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
 
     if (self_test() != 0) fail("reference model self-test");
     $display("test %s seed %0d period %0.3f ns hclk phase %0d ps", test_name, seed, period_ns, hclk_phase_ps);

@@ -20,7 +20,7 @@
     per_command = 12;
     junk_inputs = 1'b0;
     link_pct    = 10;
-    set_traffic(100, 100, 100, 8, 32, ACK_BOUND, ACK_BOUND);
+    set_traffic(100, 100, 100, 24, 32, ACK_BOUND, ACK_BOUND);
     start_run(30.0);
 
     for (int m = 0; m < commands; m++) begin
@@ -39,18 +39,29 @@
     busy_start_count = writes_total + total_writes / 5;
     busy_end_count   = writes_total + total_writes * 4 / 5;
     start            = cycle;
+    check_begin("B2_tag_hold_ack_bound");
     foreach (chains[m]) issue(chains[m], next_command_id());
     wait_quiet(100000);
     check_final();
     check_log_pointers();
+    check_end($sformatf("WRITE_TAGS %0d, every acknowledge %0d cycles after its covering flush, %0d writes",
+                        write_tags, ACK_BOUND, writes_total));
 
+    // Steady state: the middle three fifths of the writes
     if (busy_start_cycle < 0 || busy_end_cycle <= busy_start_cycle) begin
       fail("workload: no steady-state window");
     end else begin
       busy = 100.0 * real'(busy_end_count - busy_start_count) / real'(busy_end_cycle - busy_start_cycle);
       $display("FIGURE write_port_busy_pct %0.1f", busy);
       $display("FIGURE cycles %0d", cycle - start);
-      if (busy < 90.0) $display("note: write port busy %0.1f%% is below the 90%% target", busy);
+      check_begin("O2_header_last_busy");
+      if (busy < 90.0) fail($sformatf("write port busy %0.1f%%, below 90%% (section 7)", busy));
+      check_end($sformatf("write port busy %0.1f%% over cycles %0d to %0d, headers after their old lines",
+                          busy, busy_start_cycle, busy_end_cycle));
+      check_begin("B3_source_reads_busy");
+      if (busy < 90.0) fail($sformatf("write port busy %0.1f%% with reads of up to 32 cycles", busy));
+      check_end($sformatf("read latency %0d to %0d cycles, persist round trip %0d", read_latency_min,
+                          read_latency_max, ACK_BOUND));
     end
   endtask
 
@@ -78,6 +89,7 @@
     c.link_to(c.new_block());
 
     // Segments of 100, 30 and 200 bytes sharing lines, destination mid-line
+    check_begin("O4_shared_line_segments");
     base = new_destination(512, 0);
     dsts = '{base + 64'h10, base + 64'h74, base + 64'h92};
     lens = '{100, 30, 200};
@@ -121,6 +133,8 @@
     lens = '{1, 64, 63, 2};
     c.transaction(new_source(130, 62), 16'h0A06, dsts, lens, 1'b1);
     issue(first, next_command_id());
+    wait_quiet(100000);
+    check_end($sformatf("%0d transactions with lines shared by segments, %0d crash checks", model.txns.size(), crash_checks));
 
     c     = new_chain();
     first = c.position;
@@ -161,7 +175,8 @@
   // overlap: transactions sharing lines, crash checks at every cycle
   // ==========================================================================
 
-  task automatic overlap_chain(input bit split);
+  // T2 starts mid-line inside T1, and a small T2 sits on the last line of a large T1
+  task automatic overlap_pairs(input bit split);
     sgw_chain_writer c;
     sgw_chain_writer d;
     addr_t           first;
@@ -170,12 +185,11 @@
     addr_t           dsts [$];
     int unsigned     lens [$];
 
-    c     = new_chain();
-    d     = split ? new_chain() : c;
-    first = c.position;
+    c      = new_chain();
+    d      = split ? new_chain() : c;
+    first  = c.position;
     second = d.position;
 
-    // T2 starts inside T1's range, mid-line
     base = new_destination(1024, 0);
     dsts = '{base + 64'h8};
     lens = '{504};
@@ -184,25 +198,43 @@
     lens = '{32};
     d.transaction(new_source(32, 9), 16'h0B02, dsts, lens, 1'b0);
 
-    // A small T2 on the last line of a large T1
     base = new_destination(4096, 0);
     dsts = '{base};
     lens = '{4096};
     d.transaction(new_source(4096, 0), 16'h0B03, dsts, lens, 1'b0);
     dsts = '{base + 64'd4072};
     lens = '{16};
-    d.transaction(new_source(16, 40), 16'h0B04, dsts, lens, 1'b0);
+    d.transaction(new_source(16, 40), 16'h0B04, dsts, lens, 1'b1);
 
-    // The end of A and the start of B share a partial line
+    issue(first, next_command_id());
+    if (split) issue(second, next_command_id());
+  endtask
+
+  // The end of A and the start of B share a partial line; then three
+  // transactions on one line
+  task automatic shared_partial_lines(input bit split, output sgw_txn a, output sgw_txn b);
+    sgw_chain_writer c;
+    sgw_chain_writer d;
+    addr_t           first;
+    addr_t           second;
+    addr_t           base;
+    addr_t           dsts [$];
+    int unsigned     lens [$];
+    int              index;
+
+    c      = new_chain();
+    d      = split ? new_chain() : c;
+    first  = c.position;
+    second = d.position;
+
     base = new_destination(256, 0);
     dsts = '{base};
     lens = '{112};
-    d.transaction(new_source(112, 3), 16'h0B05, dsts, lens, 1'b0);
+    c.transaction(new_source(112, 3), 16'h0B05, dsts, lens, split);
     dsts = '{base + 64'd112};
     lens = '{80};
     d.transaction(new_source(80, 11), 16'h0B06, dsts, lens, 1'b0);
 
-    // Three transactions on one line
     base = new_destination(64, 0);
     dsts = '{base};
     lens = '{20};
@@ -214,27 +246,174 @@
     lens = '{50, 20};
     d.transaction(new_source(70, 0), 16'h0B09, dsts, lens, 1'b1);
 
+    index = model.txns.size();
     issue(first, next_command_id());
     if (split) issue(second, next_command_id());
+    a = model.txns[index];
+    b = model.txns[index + 1];
+  endtask
+
+  // S1: A writes X and Y, B writes X, and A's acknowledges for Y and for its
+  // commit record come at the bound
+  task automatic check_commit_order();
+    sgw_chain_writer c;
+    addr_t           first;
+    addr_t           base;
+    addr_t           dsts [$];
+    int unsigned     lens [$];
+    sgw_txn          a;
+    sgw_txn          b;
+    int              crashes;
+
+    check_begin("S1_commit_persist_order");
+    crashes = crash_checks;
+    set_traffic(100, 100, 100, 1, 8, 4, 8);
+    c     = new_chain();
+    first = c.position;
+    base  = new_destination(512, 0);
+    dsts  = '{base, base + 64'h180};
+    lens  = '{64, 64};
+    c.transaction(new_source(128, 0), 16'h5101, dsts, lens, 1'b0);
+    dsts  = '{base + 64'h8};
+    lens  = '{32};
+    c.transaction(new_source(32, 0), 16'h5102, dsts, lens, 1'b1);
+    issue(first, next_command_id());
+    a = model.txns[model.txns.size() - 2];
+    b = model.txns[model.txns.size() - 1];
+    slow_line[(base + 64'h180) >> 6] = 1'b1;
+    slow_kinds[a.number]             = 5'(1 << WRITE_COMMIT);
+    wait_quiet(20000);
+    slow_line.delete();
+    slow_kinds.delete();
+
+    if (!(b.data_acked_cycle >= 0 && b.data_acked_cycle < a.commit_acked_cycle)) begin
+      fail($sformatf("S1: B's data was not acknowledged before A's commit (cycles %0d and %0d), so the case was not reached",
+                     b.data_acked_cycle, a.commit_acked_cycle));
+    end
+    if (b.commit_presented_cycle <= a.commit_acked_cycle) begin
+      fail($sformatf("S1: B's commit presented at cycle %0d, A's commit acknowledged at cycle %0d",
+                     b.commit_presented_cycle, a.commit_acked_cycle));
+    end
+    check_end($sformatf("B's data acknowledged at cycle %0d, A's commit presented at %0d and acknowledged at %0d, B's commit presented at %0d, %0d crash checks",
+                        b.data_acked_cycle, a.commit_presented_cycle, a.commit_acked_cycle, b.commit_presented_cycle,
+                        crash_checks - crashes));
+  endtask
+
+  // S2: Z fills staging and waits on a slow fence, then A and a later B
+  // that rewrites A's 4 KiB
+  task automatic check_staging_order();
+    sgw_chain_writer c;
+    addr_t           first;
+    addr_t           shared;
+    addr_t           dsts [$];
+    int unsigned     lens [$];
+    sgw_txn          z;
+    sgw_txn          b;
+
+    check_begin("S2_staging_record_order");
+    set_traffic(100, 100, 100, 1, 8, 4, 8);
+    c      = new_chain();
+    first  = c.position;
+    dsts   = '{new_destination(4096, 0)};
+    lens   = '{4096};
+    c.transaction(new_source(4096, 0), 16'h5201, dsts, lens, 1'b0);
+    shared = new_destination(4096, 0);
+    dsts   = '{shared};
+    c.transaction(new_source(4096, 0), 16'h5202, dsts, lens, 1'b0);
+    c.transaction(new_source(4096, 0), 16'h5203, dsts, lens, 1'b1);
+    issue(first, next_command_id());
+    z = model.txns[model.txns.size() - 3];
+    b = model.txns[model.txns.size() - 1];
+    slow_kinds[z.number] = 5'(1 << WRITE_HEADER);
+    wait_quiet(20000);
+    slow_kinds.delete();
+    check_final();
+    check_end($sformatf("Z's commit acknowledged at cycle %0d, B's at cycle %0d", z.commit_acked_cycle, b.commit_acked_cycle));
+  endtask
+
+  // S6: T1 writes X and X+1, and T2 copies from them; then a transaction whose
+  // source overlaps its own destination
+  task automatic check_source_after_write();
+    sgw_chain_writer c;
+    addr_t           first;
+    addr_t           written;
+    addr_t           own;
+    addr_t           dsts [$];
+    int unsigned     lens [$];
+    int              early;
+
+    check_begin("S6_source_after_write");
+    set_traffic(100, 100, 100, 1, 8, ACK_BOUND, ACK_BOUND);
+    c       = new_chain();
+    first   = c.position;
+    written = new_destination(128, 0);
+    dsts    = '{written};
+    lens    = '{128};
+    c.transaction(new_source(128, 0), 16'h5601, dsts, lens, 1'b0);
+    dsts    = '{new_destination(200, 5)};
+    lens    = '{100};
+    c.transaction(written + 64'd20, 16'h5602, dsts, lens, 1'b0);
+    own     = new_destination(512, 0);
+    dsts    = '{own + 64'd16};
+    lens    = '{300};
+    c.transaction(own + 64'd80, 16'h5603, dsts, lens, 1'b1);
+    watch_line = written >> 6;
+    watch_reads.delete();
+    watch_writes.delete();
+    issue(first, next_command_id());
+    wait_quiet(20000);
+    check_final();
+
+    // Only T1's own old-line read of X may come before T1's write to X is accepted
+    early = 0;
+    foreach (watch_reads[i]) if (watch_writes.size() > 0 && watch_reads[i] <= watch_writes[0]) early++;
+    if (watch_writes.size() != 1) fail($sformatf("S6: %0d data writes to line X, expected 1", watch_writes.size()));
+    if (early != 1) fail($sformatf("S6: %0d reads of line X presented before T1's write to it was accepted (T1's old-line read only)", early));
+    check_end($sformatf("T1's write to X accepted at cycle %0d, %0d reads of X in all, %0d of them before it",
+                        watch_writes.size() > 0 ? watch_writes[0] : -1, watch_reads.size(), early));
+    watch_line = '1;
   endtask
 
   task automatic test_overlap();
+    sgw_txn a;
+    sgw_txn b;
+    int     crashes;
     link_pct      = 20;
     crash_every   = 1;
     crash_subset  = 1'b1;
     start_run(30.0);
 
+    check_begin("O3_overlap_mid_line");
+    crashes = crash_checks;
     set_traffic(100, 100, 100, 1, 4, 4, 8);
-    overlap_chain(1'b0);
+    overlap_pairs(1'b0);
     wait_quiet(60000);
-
     set_traffic(100, 90, 100, 8, 32, 30, 60);
-    overlap_chain(1'b1);
+    overlap_pairs(1'b1);
     wait_quiet(60000);
-
     set_traffic(60, 70, 50, 1, 32, 4, 60);
-    overlap_chain(1'b1);
+    overlap_pairs(1'b1);
     wait_quiet(60000);
+    check_final();
+    check_end($sformatf("%0d crash checks, one in every cycle", crash_checks - crashes));
+
+    check_begin("L4_partial_line_shared");
+    crashes = crash_checks;
+    for (int round = 0; round < 3; round++) begin
+      if (round == 0) set_traffic(100, 100, 100, 1, 4, 4, 8);
+      if (round == 1) set_traffic(100, 90, 100, 8, 32, 30, 60);
+      if (round == 2) set_traffic(60, 70, 50, 1, 32, 4, 60);
+      shared_partial_lines(round != 0, a, b);
+      wait_quiet(60000);
+      $display("L4: round %0d, A committed at cycle %0d, B at cycle %0d, crash checks between them %0d",
+               round, a.commit_acked_cycle, b.commit_acked_cycle, b.commit_acked_cycle - a.commit_acked_cycle);
+    end
+    check_final();
+    check_end($sformatf("%0d crash checks", crash_checks - crashes));
+
+    check_source_after_write();
+    check_commit_order();
+    check_staging_order();
 
     check_final();
     check_log_pointers();
@@ -253,9 +432,56 @@
     c.transaction(new_source(150, 21), tag, dsts, lens, last);
   endfunction
 
+  // S4: T completes, then the log wraps over T's lines with transactions in
+  // flight, and a power loss in every cycle leaves a random part of the later
+  // log lines persistent
+  task automatic check_log_reuse();
+    sgw_chain_writer c;
+    addr_t           first;
+    addr_t           dsts [$];
+    int unsigned     lens [$];
+    int              crashes;
+
+    check_begin("S4_log_reuse_commit");
+    program_log(LOG_BASE_RESET + 64'h4000, 24);
+    crash_every  = 1;
+    crash_subset = 1'b1;
+    crashes      = crash_checks;
+    set_traffic(100, 100, 100, 1, 8, 4, 60);
+    c     = new_chain();
+    first = c.position;
+    dsts  = '{new_destination(64, 0) + 64'd8};
+    lens  = '{40};
+    c.transaction(new_source(40, 3), 16'h5401, dsts, lens, 1'b1);
+    issue(first, next_command_id());
+    wait_quiet(20000);
+    reuse_position = last_commit_position;
+    reuse_cycle    = -1;
+
+    c     = new_chain();
+    first = c.position;
+    for (int t = 0; t < 8; t++) begin
+      dsts = '{new_destination(256, 0) + 64'(rng.range(0, 63))};
+      lens = '{rng.range(100, 192)};
+      c.transaction(new_source(256, int'(rng.range(0, 63))), 16'(16'h5410 + t), dsts, lens, t == 7);
+    end
+    issue(first, next_command_id());
+    wait_quiet(20000);
+    check_final();
+    check_log_pointers();
+    if (reuse_cycle < 0) fail("S4: the log never wrapped over T's commit record");
+    if (reuse_cycle >= 0 && !reuse_safe) fail("S4: T's commit record overwritten before a later commit record was acknowledged");
+    check_end($sformatf("T's commit record at position %0d rewritten at cycle %0d, %0d crash checks", reuse_position,
+                        reuse_cycle, crash_checks - crashes));
+    reuse_position = -1;
+    crash_every    = 0;
+    crash_subset   = 1'b0;
+  endtask
+
   task automatic test_errors();
     sgw_chain_writer c;
     addr_t           chains [$];
+    longint          first_writes;
     addr_t           source;
     addr_t           dsts [$];
     int unsigned     lens [$];
@@ -263,9 +489,11 @@
     link_pct      = 25;
     set_traffic(90, 90, 80, 1, 32, 4, 60);
     start_run(30.0);
+    check_log_reuse();
     program_log(LOG_BASE_RESET, 1024);
 
     // A 64 KiB transaction in a 1,024-line region: STATUS 2, and the chain goes on
+    check_begin("L5_log_bound_error");
     c = new_chain();
     chains.push_back(c.position);
     small_txn(c, 16'h0C01, 1'b0);
@@ -276,6 +504,12 @@
     // Head COUNT 0 ends the chain; what follows is not used
     c.put(make_head(new_source(64, 0), 64, 16'h0C04, 0, 1'b0));
     small_txn(c, 16'h0C05, 1'b1);
+    first_writes = writes_total;
+    issue(chains[0], next_command_id());
+    wait_quiet(20000);
+    if (model.txns[model.txns.size() - 3].status != STATUS_LOG_SIZE) fail("L5: the model gives no STATUS 2");
+    check_end($sformatf("the 64 KiB transaction got its STATUS 2 completion in order, %0d media writes for the two small ones",
+                        writes_total - first_writes));
 
     // KIND 3 where a head is expected
     c = new_chain();
@@ -361,7 +595,7 @@
     lens = '{64320};
     c.transaction(new_source(64320, 0), 16'h0C14, dsts, lens, 1'b1);
 
-    foreach (chains[m]) issue(chains[m], next_command_id());
+    foreach (chains[m]) if (m > 0) issue(chains[m], next_command_id());
     wait_quiet(150000);
     check_final();
     check_log_pointers();
@@ -382,6 +616,7 @@
     latency_rule_on = 1'b1;
     link_pct        = 0;
     start_run(30.0);
+    check_begin("O5_ack_to_write_latency");
 
     foreach (round_trips[r]) begin
       foreach (sizes[s]) begin
@@ -402,10 +637,11 @@
       end
     end
     check_final();
-    $display("latency: rule checked on %0d of %0d records", latency_checks, model.records.size());
     if (latency_checks < model.records.size() / 2) begin
       fail($sformatf("latency rule applied to only %0d of %0d records", latency_checks, model.records.size()));
     end
+    check_end($sformatf("rule asserted on %0d of %0d records, round trips 4 to 60 cycles", latency_checks,
+                        model.records.size()));
   endtask
 
   // ==========================================================================
@@ -430,6 +666,8 @@
       lens  = '{4096};
       c.transaction(new_source(4096, 0), 16'(16'h0D00 + phase), dsts, lens, 1'b1);
       start = writes_total;
+      if (phase == 0) check_begin("O1_tag_pool_deadlock");
+      else check_begin("L3_flush_after_acceptance");
       issue(first, next_command_id());
       if (phase == 1) begin
         // mw_ready low for 200 cycles while acknowledges arrive
@@ -440,6 +678,8 @@
         if (acks_total - acks_before < 20) fail("tags: too few acknowledges while mw_ready was low");
       end
       wait_quiet(20000);
+      check_end($sformatf("one 4 KiB transaction, %0d writes on %0d tags%s", writes_total - start, write_tags,
+                          phase == 1 ? $sformatf(", %0d acknowledges while mw_ready was low", acks_total - acks_before) : ""));
     end
     check_final();
     check_log_pointers();
@@ -465,7 +705,13 @@
 
   // After rst_n: the first AHB access, then a command in the first cycle after the drain
   task automatic after_clk_reset(input longint release_cycle);
-    reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS.DRAIN in the first access after rst_n");
+    bit [31:0] status;
+    int        result;
+    while (clk_edges < release_cycle + RELEASE_EDGES) @(posedge clk);
+    #(INPUT_HOLD_NS);
+    ahb_transfer(REG_STATUS, 1'b0, 3'd2, 32'h0, status, result);
+    if (result != AHB_OKAY) fail($sformatf("first access after rst_n: response %0d", result));
+    if (!status[2]) fail($sformatf("STATUS %h in the first access after rst_n, expected DRAIN", status));
     reg_expect(REG_TRACE_MASK, 32'hFFFF_FFFF, 32'h0, "TRACE_MASK after rst_n");
     reg_expect(REG_TRACE_POST, 32'hFFFF_FFFF, 32'h0, "TRACE_POST after rst_n (a write cut by the reset)");
     while (!epoch_valid) @(posedge clk);
@@ -477,7 +723,7 @@
         break;
       end
     end
-    if (cmd_accept_cycle > release_cycle + DRAIN_CYCLES + 8) begin
+    if (cmd_accept_cycle > release_cycle + DRAIN_CYCLES + RELEASE_EDGES + 4) begin
       fail($sformatf("first command accepted %0d cycles after rst_n release", cmd_accept_cycle - release_cycle));
     end
     reg_expect(REG_STATUS, 32'h4, 32'h0, "STATUS.DRAIN after the drain window");
@@ -504,6 +750,8 @@
     start_run(30.0);
 
     // A: one cycle after an accepted log write, with an AHB write in flight
+    check_begin("L1_stale_tag_after_reset");
+    drain_acks = 0;
     reg_write(REG_TRACE_MASK, 32'h1234_5678);
     traffic_commands(2, 4, 1500);
     seen = last_log_accept;
@@ -539,8 +787,10 @@
     set_traffic(90, 80, 90, 1, 32, 4, 60);
     stale_ack_pct = 3;
     after_clk_reset(release_cycle);
+    check_end($sformatf("two resets after accepted log writes, %0d acknowledges in the drain windows", drain_acks));
 
     // C: during data writes, with an AHB read in flight
+    check_begin("L2_register_reset_domains");
     traffic_commands(2, 4, 2000);
     seen = writes_total;
     while (writes_total < seen + 150) @(posedge clk);
@@ -556,23 +806,71 @@
       end
     join
     after_clk_reset(release_cycle);
+    check_end($sformatf("rst_n alone with an AHB read in flight, which ended with response %0d", result));
+
+    // D: rst_n at several phases of the clk cycle during a burst of media writes
+    check_reset_alignment();
     check_log_pointers();
+  endtask
+
+  // S3: the reset reaches every flip-flop on one edge, so no write is presented
+  // with a partly reset address, tag or byte enables. Odd phases hold a write
+  // with mw_ready low as the pin falls.
+  task automatic check_reset_alignment();
+    real    phases [5];
+    longint release_cycle;
+    longint start;
+    check_begin("S3_reset_assert_alignment");
+    phases = '{0.05, 0.3, 0.5, 0.7, 0.95};
+    foreach (phases[j]) begin
+      bit held;
+      held = j % 2 == 1;
+      set_traffic(70, 90, 90, 1, 16, 4, 40);
+      traffic_commands(1, 2, 4096);
+      start = writes_total;
+      while (writes_total < start + 12 + 5 * j) @(posedge clk);
+      if (held) begin
+        #(INPUT_HOLD_NS);
+        mw_ready_pct = 0;
+        while (!mw_pending) @(posedge clk);
+      end
+      @(posedge clk);
+      #(phases[j] * period_ns);
+      clk_reset_pulse(25.0, release_cycle);
+      $display("S3: rst_n fell %0.0f ps after a clk edge, write held %0d: last write accepted on edge %0d (0 for none), outputs quiet from edge %0d",
+               1000.0 * phases[j] * period_ns, held, reset_write_edge, reset_quiet_edge);
+      set_traffic(90, 80, 90, 1, 32, 4, 60);
+      after_clk_reset(release_cycle);
+    end
+    check_end("rst_n at five phases of the clk cycle, two of them with a write held by mw_ready");
   endtask
 
   // ==========================================================================
   // reset_hclk: hresetn alone in each cycle of a register handshake
   // ==========================================================================
 
+  // The slave takes its first address phase at the fifth hclk edge after
+  // hresetn rises, so this returns just after the fourth.
+  task automatic release_hresetn();
+    longint release_edge;
+    hresetn      = 1'b1;
+    release_edge = hclk_edges;
+    while (hclk_edges < release_edge + RELEASE_EDGES - 1) @(posedge hclk);
+    #(INPUT_HOLD_NS);
+  endtask
+
   task automatic test_reset_hclk();
     bit [31:0] mask_value;
     bit [31:0] data;
     bit [31:0] value;
     int        result;
+    int        first_result;
     set_traffic(80, 80, 80, 1, 32, 4, 60);
     start_run(30.0);
     reg_write(REG_TRACE_MASK, 32'h0F0F_0F0F);
     mask_value = 32'h0F0F_0F0F;
     traffic_commands(3, 5, 1200);
+    check_begin("L2_register_reset_domains");
 
     for (int offset = 0; offset < 10; offset++) begin
       for (int parity = 0; parity < 2; parity++) begin
@@ -591,10 +889,11 @@
         join
         if (!cut_write && result == AHB_OKAY && data != ID_VALUE) fail($sformatf("ID read returned %h", data));
         #(20.0 + 0.1 * offset);
-        hresetn = 1'b1;
+        release_hresetn();
 
-        // First access after the reset
-        reg_read(REG_TRACE_MASK, data);
+        // First access after the reset, in its first cycle
+        ahb_transfer(REG_TRACE_MASK, 1'b0, 3'd2, 32'h0, data, first_result);
+        if (first_result != AHB_OKAY) fail($sformatf("first access after hresetn: response %0d", first_result));
         if (cut_write && result == AHB_OKAY && data != value) begin
           fail($sformatf("TRACE_MASK %h after a completed write of %h", data, value));
         end else if (cut_write && result == AHB_CUT && data != value && data != mask_value) begin
@@ -613,6 +912,7 @@
     wait_quiet(60000);
     check_final();
     check_log_pointers();
+    check_end("hresetn alone in each of 10 hclk cycles of a register access, after odd and even write counts, with traffic running");
   endtask
 
   // ==========================================================================
@@ -625,7 +925,9 @@
     bit [31:0] data;
     bit [31:0] value;
     int        result;
-    longint    release_cycle;
+    int        first_result;
+    longint    release_clk_edge;
+    longint    release_hclk_edge;
     minimum_ns = 20.0;
     set_traffic(90, 90, 90, 1, 16, 4, 30);
     start_run(minimum_ns);
@@ -634,8 +936,11 @@
     check_final();
     mask_value = 0;
 
+    // Each kind of reset in each hclk cycle of a register access, at the
+    // minimum length: rst_n alone, hresetn alone, both
+    check_begin("reset_minimum_length");
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 8; offset++) begin
+      for (int offset = 0; offset < 10; offset++) begin
         bit clk_side;
         bit hclk_side;
         clk_side  = kind != 1;
@@ -647,19 +952,27 @@
           begin
             @(posedge hclk);
             repeat (offset) @(posedge hclk);
-            #(0.3 * offset + 0.2);
+            #(0.23 * offset + 0.2);
             if (clk_side) rst_n = 1'b0;
             if (hclk_side) hresetn = 1'b0;
             #(minimum_ns);
-            rst_n   = 1'b1;
-            hresetn = 1'b1;
-            release_cycle = cycle;
+            rst_n             = 1'b1;
+            hresetn           = 1'b1;
+            release_clk_edge  = clk_edges;
+            release_hclk_edge = hclk_edges;
           end
         join
-        if (result == AHB_CUT && hresetn == 1'b0) wait (hresetn == 1'b1);
 
-        // First access after the reset
-        reg_read(REG_TRACE_MASK, data);
+        // First access after the reset, in its first cycle: the fifth hclk edge
+        // after hresetn, or the first hclk edge after the clk domain leaves reset
+        if (hclk_side) begin
+          while (hclk_edges < release_hclk_edge + RELEASE_EDGES - 1) @(posedge hclk);
+        end else begin
+          while (clk_edges < release_clk_edge + RELEASE_EDGES) @(posedge clk);
+        end
+        #(INPUT_HOLD_NS);
+        ahb_transfer(REG_TRACE_MASK, 1'b0, 3'd2, 32'h0, data, first_result);
+        if (first_result != AHB_OKAY) fail($sformatf("first access after the reset (kind %0d): response %0d", kind, first_result));
         if (clk_side) begin
           if (data != 0) fail($sformatf("TRACE_MASK %h after rst_n, expected the reset value", data));
         end else if (result == AHB_OKAY && data != value) begin
@@ -677,6 +990,8 @@
       end
     end
     check_log_pointers();
+    check_end($sformatf("rst_n, hresetn and both for %0.0f ns in each of 10 hclk cycles of a register access, first access in the first cycle after each",
+                        minimum_ns));
   endtask
 
   // ==========================================================================
@@ -951,14 +1266,24 @@
     bit [31:0] status;
     bit        stall_seen;
     int        size;
+    longint    start_writes;
+    longint    start_reads;
     crash_every   = 1;
     crash_subset  = 1'b1;
     link_pct      = 30;
     set_traffic(int'(rng.range(50, 100)), int'(rng.range(50, 100)), int'(rng.range(40, 100)), 1,
                 seed == 2 ? MAX_READ_LATENCY : 32, 4, ACK_BOUND);
     start_run(30.0);
-    size = seed == 1 ? 100 : int'(rng.range(120, 300));
+    size = seed == 1 ? 64 : int'(rng.range(120, 300));
     program_log(64'h0020_0000 + 64'(rng.range(0, 1000)), size);
+
+    // mw_ready, mrq_ready and cpl_ready in runs of 1 to 3 cycles, half of the
+    // high runs one-cycle pulses
+    check_begin("S5_ready_handshake");
+    ready_pulses  = 1'b1;
+    pulse_accepts = 0;
+    start_writes  = writes_total;
+    start_reads   = reads_total;
 
     for (int m = 0; m < 3; m++) begin
       sgw_chain_writer c;
@@ -979,6 +1304,9 @@
     wait_quiet(60000);
     check_final();
     check_log_pointers();
+    check_end($sformatf("%0d writes (%0d of them in the first cycle of mw_ready), %0d reads, %0d completions, each taken once",
+                        writes_total - start_writes, pulse_accepts, reads_total - start_reads, next_completion));
+    ready_pulses = 1'b0;
     $display("random: log of %0d lines, LOG_STALL seen %0d, %0d crash checks", size, stall_seen, crash_checks);
-    if (size <= 128 && !stall_seen) fail("STATUS.LOG_STALL never seen with a 100-line log");
+    if (size <= 64 && !stall_seen) fail($sformatf("STATUS.LOG_STALL never seen with a %0d-line log", size));
   endtask
