@@ -219,8 +219,9 @@ controller returns every accepted read exactly once, in request order, with
 cycle. ``mrs_*`` has no ready: the block issues a read only when it has room for the
 return. At most 64 reads are outstanding, and a read tag is not reused before its return.
 
-A read returns the line with the effect of every write accepted before it (the media
-controller orders accepted writes before later reads of the same line). The order in which
+A read returns the line with the effect of every write accepted before it and of no write
+accepted after it (the media controller orders accepted writes and reads of one line in
+their acceptance order). The order in which
 the block issues descriptor, source and old-line reads is free, apart from rule R4 of
 section 6.
 
@@ -405,6 +406,11 @@ Where requests meet on one line or resource, the outcome is as follows.
    a transaction's source line is written by    the source read is presented after that write is
    an earlier transaction                       accepted, so the later transaction copies the
                                                 earlier one's data
+   a later transaction writes a line of an      the earlier source read is accepted first, so the
+   earlier transaction's source buffer          earlier transaction copies the data from before the
+                                                later write; source reads are presented in record
+                                                order, and a record's data comes only from its own
+                                                staged source lines
    a transaction's source buffer overlaps its   the bytes written where they overlap are
    own destination                              unspecified (old or new source data); R1 to R6
                                                 still hold
