@@ -23,8 +23,9 @@ runs are kept in ``runs/`` and in the sign-off reports, not here.
        block hangs at WRITE_TAGS of 64 or less.
      - deadlock
      - ``pf_flush`` is raised in the cycle after any accepted write (R3).
-     - ``make model`` with a tag pool smaller than a record, ``+test=tags``, and
-       ``tests/tag_sizes.sh`` at WRITE_TAGS 32 and 96
+     - ``make model`` with a tag pool smaller than a record, check
+       ``O1_tag_pool_deadlock`` in ``+test=tags``, and ``tests/tag_sizes.sh`` at
+       WRITE_TAGS 32 and 96
    * - O2
      - With the header written first, the log of the next transaction cannot start until
        all its old lines are back, and back-to-back 4 KiB transactions settle at about 65%
@@ -32,7 +33,8 @@ runs are kept in ``runs/`` and in the sign-off reports, not here.
      - target missed
      - The old lines are written first and the header last, under one fence. The commit
        record has first priority at the write port.
-     - ``+test=workload`` (``write_port_busy_pct`` at least 90)
+     - check ``O2_header_last_busy`` in ``+test=workload`` (``write_port_busy_pct`` at
+       least 90)
    * - O3
      - T2 starts mid-line inside the range of T1, and its old-line read is issued before
        T1's source line for that line is staged. A crash after T1 completes and before T2
@@ -41,8 +43,9 @@ runs are kept in ``runs/`` and in the sign-off reports, not here.
      - data loss (R6)
      - R4 holds the old-line read until the earlier transaction's write to the line is
        accepted, staged or not. Commit records are written in transaction order (R2).
-     - ``make model`` with two transactions on one line, and ``+test=overlap`` with
-       recovery checked after a crash at every cycle
+     - ``make model`` with two transactions on one line, and check
+       ``O3_overlap_mid_line`` in ``+test=overlap`` with recovery checked after a crash at
+       every cycle
    * - O4
      - A line shared by three segments waits in staging for the bytes of segment 2, while
        R4 holds the old-line read of segment 2 behind that line. The transaction hangs.
@@ -50,8 +53,9 @@ runs are kept in ``runs/`` and in the sign-off reports, not here.
      - Segments are destination ranges filled from one source buffer. A line shared by two
        segments of one transaction is logged and written once for each segment, and
        records of one transaction are not held against each other.
-     - ``+test=unaligned`` with segments of 100, 30 and 200 bytes sharing lines from a
-       mid-line start, and ``make model`` with shared lines in one transaction
+     - check ``O4_shared_line_segments`` in ``+test=unaligned`` (segments of 100, 30 and
+       200 bytes sharing lines from a mid-line start), and ``make model`` with shared
+       lines in one transaction
    * - O5
      - A one-line transaction on an idle block requests its source line only after its
        log writes. After a 50-cycle acknowledge the data write leaves about 25 cycles
@@ -59,8 +63,8 @@ runs are kept in ``runs/`` and in the sign-off reports, not here.
      - latency rule missed
      - Source lines are requested together with old lines whenever staging has room, and
        just in time only when staging is full.
-     - ``+test=latency`` (one-line and 16-line transactions, round trips from 4 to 60
-       cycles)
+     - check ``O5_ack_to_write_latency`` in ``+test=latency`` (one-line and 16-line
+       transactions, round trips from 4 to 60 cycles)
    * - L1
      - A log write is accepted with tag 17 and ``rst_n`` falls before a flush. After
        release, tag 17 goes to a new log write, and the stale acknowledge clears its fence
@@ -70,7 +74,7 @@ runs are kept in ``runs/`` and in the sign-off reports, not here.
      - In reset, ``pf_ack_*`` and ``mrs_*`` are ignored and ``cmd_ready`` and
        ``mrq_valid`` are 0. After release the block raises ``pf_flush`` once and ignores
        acknowledges and returns for DRAIN_CYCLES before it accepts a command.
-     - ``+test=reset_clk`` and ``+test=reset_min``
+     - check ``L1_stale_tag_after_reset`` in ``+test=reset_clk``, and ``+test=reset_min``
    * - L2
      - With register storage in hclk, a clk-only reset reloads defaults on the clk side
        while hclk still reads the programmed values. An hclk-only reset flips the toggle
@@ -81,26 +85,28 @@ runs are kept in ``runs/`` and in the sign-off reports, not here.
        request and one acknowledge toggle with held data, and each side takes its peer's
        synchronized toggle as last seen on leaving reset. Accesses during clk reset end
        with ERROR.
-     - ``+test=reset_clk``, ``+test=reset_hclk``, ``+test=reset_min`` and
-       ``+test=registers``
+     - check ``L2_register_reset_domains`` in ``+test=reset_clk`` and
+       ``+test=reset_hclk``, and ``+test=reset_min`` and ``+test=registers``
    * - L3
      - As O1, with ``mw_ready`` low. A flush raised at grant misses the writes held
        behind the skid buffer.
      - deadlock
      - The flush follows acceptance at the pins, not the grant.
-     - ``+test=tags`` with ``mw_ready`` low for 200 cycles while acknowledges arrive
+     - check ``L3_flush_after_acceptance`` in ``+test=tags`` (``mw_ready`` low for 200
+       cycles while acknowledges arrive)
    * - L4
      - As O3, for a partial line shared by the end of transaction A and the start of B.
      - data loss (R6)
      - As O3.
-     - ``+test=overlap`` with the crash between the commits of A and B, and ``make model``
+     - check ``L4_partial_line_shared`` in ``+test=overlap`` with the crash between the
+       commits of A and B, and ``make model``
    * - L5
      - A 64 KiB transaction needs 1,040 log lines in a 1,024-line region, and its space
        frees only at its own commit, so it stalls for good.
      - deadlock
      - The head descriptor bounds the log lines, and a transaction over the region gets a
        STATUS 2 completion before anything is written (R5).
-     - ``+test=errors``
+     - check ``L5_log_bound_error`` in ``+test=errors``
    * - B1
      - A single row of macros is 246 um before halos and 250 to 264 um with them, wider
        than the 246 um core. The stacked fallback left a north band of about 25 um, too
@@ -109,7 +115,7 @@ runs are kept in ``runs/`` and in the sign-off reports, not here.
      - Two stacked rows of lane columns at the west, an east column of about 50 um for the
        tracker, table and trace SRAMs, and a north band of about 38 um for the walker and
        prefetch SRAMs. The single row is used only above about 10,000 um2 of cells.
-     - floorplan stage with ``scripts/check_floorplan``, and the macro check of
+     - floorplan stage with ``scripts/check_floorplan.tcl``, and the placement check of
        ``signoff run --early``
    * - B2
      - A tag is held about 67 cycles, so the busy fraction is 95% at 64 tags, 90% at 61
@@ -118,22 +124,23 @@ runs are kept in ``runs/`` and in the sign-off reports, not here.
      - Flush after any accepted write, and WRITE_TAGS set only between 64 and 96. A flush
        covers the writes accepted up to its cycle, and acknowledges may be withheld until
        a flush covers the write.
-     - ``+test=workload`` at the chosen WRITE_TAGS, and ``tests/tag_sizes.sh`` at 32
-       (halved rate) and 96, all with the media model's assertion on ACK_BOUND
+     - check ``B2_tag_hold_ack_bound`` in ``+test=workload`` at the chosen WRITE_TAGS,
+       and ``tests/tag_sizes.sh`` at 32 (halved rate) and 96, all with the media model's
+       assertion on ACK_BOUND
    * - B3
      - With data-first arbitration, the header written first and source lines requested
        at log issue, a cycle count gives 66.5% busy at 32-cycle reads and 60-cycle
        persist.
      - target missed
      - As O2 and O5.
-     - ``+test=workload``
+     - check ``B3_source_reads_busy`` in ``+test=workload``
    * - B4
      - The 512-bit aligner (about 820 ps) and the one-line-per-cycle CRC-32C (about
        860 ps) leave no margin at 941 ps unpipelined.
      - timing
      - The aligner has two pipeline stages, and the CRC registers its eight lane partials
        before combining them.
-     - placement timing report in ``runs/``
+     - placement timing reports in ``runs/`` (R02 and later)
 
 The port budgets, the staging read-address fan-out, the SRAM output and lane-to-pin
 stages, the 1,228 south pins against the M5 tracks, the power figures and the 24 scan
