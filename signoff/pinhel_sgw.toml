@@ -23,6 +23,14 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# In func the scan ports reach only the SI pins, which scan_en holds off.
+# The SDC gives them a fifth of their clock's period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.188]
+output_ns = [0.0, 0.188]
+
 # Shift runs at 10 ns, and the SDC keeps the functional port delays there.
 # The smallest of them is the bound held in shift.
 [[timing.port]]
