@@ -185,6 +185,10 @@ foreach box $macro_boxes {
                          [expr {$right + $macro_halo}] [expr {$top + $macro_halo}]]
 }
 
+# Gaps are differences of coordinates in microns, so a channel of exactly
+# the minimum can read a hair under it. One grid step of tolerance keeps it.
+set narrow [expr {$min_channel - 0.001}]
+
 set gaps {}
 foreach box $macro_boxes {
   lassign $box left bottom right top
@@ -194,19 +198,19 @@ foreach box $macro_boxes {
     set gap_y [expr {$other_bottom - $top}]
     set low   [expr {max($bottom, $other_bottom)}]
     set high  [expr {min($top, $other_top)}]
-    if {$gap_x > 0 && $gap_x < $min_channel && $high > $low} {
+    if {$gap_x > 0 && $gap_x < $narrow && $high > $low} {
       lappend gaps [list $right $low $other_left $high]
     }
     set low   [expr {max($left, $other_left)}]
     set high  [expr {min($right, $other_right)}]
-    if {$gap_y > 0 && $gap_y < $min_channel && $high > $low} {
+    if {$gap_y > 0 && $gap_y < $narrow && $high > $low} {
       lappend gaps [list $low $top $high $other_bottom]
     }
   }
-  if {$left - $x0 > 0 && $left - $x0 < $min_channel}     { lappend gaps [list $x0 $bottom $left $top] }
-  if {$x1 - $right > 0 && $x1 - $right < $min_channel}   { lappend gaps [list $right $bottom $x1 $top] }
-  if {$bottom - $y0 > 0 && $bottom - $y0 < $min_channel} { lappend gaps [list $left $y0 $right $bottom] }
-  if {$y1 - $top > 0 && $y1 - $top < $min_channel}       { lappend gaps [list $left $top $right $y1] }
+  if {$left - $x0 > 0 && $left - $x0 < $narrow}     { lappend gaps [list $x0 $bottom $left $top] }
+  if {$x1 - $right > 0 && $x1 - $right < $narrow}   { lappend gaps [list $right $bottom $x1 $top] }
+  if {$bottom - $y0 > 0 && $bottom - $y0 < $narrow} { lappend gaps [list $left $y0 $right $bottom] }
+  if {$y1 - $top > 0 && $y1 - $top < $narrow}       { lappend gaps [list $left $top $right $y1] }
 }
 
 foreach gap $gaps {

@@ -43,10 +43,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # SRAM grid
 # ============================================================================
 
-# The core M5 straps run over the SRAMs and drop onto their M4 supply pins.
+# Dense M5 straps over each SRAM drop onto its M4 supply rails and join the
+# core M6 straps above.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_cells \
   -halo [lrepeat 4 $macro_halo]
+strap sram M5 $sram_m5_strap
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -22,6 +22,9 @@ check_macros
 global_connect
 check_supply_pins
 
+# Again with the chains stitched and the ports buffered
+check_constraints
+
 # ============================================================================
 # Reports
 # ============================================================================
@@ -44,7 +47,8 @@ set_pdnsim_net_voltage -net VDD -voltage $supply_ss -corner ss
 set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner ss
 foreach net {VDD VSS} {
   tee -file $report_dir/6_detail_place_ir_$net.txt \
-    [list analyze_power_grid -net $net -corner ss -source_type STRAPS]
+    [list analyze_power_grid -net $net -corner ss -source_type STRAPS \
+      -voltage_file $report_dir/6_detail_place_ir_$net.csv]
 }
 
 save_checkpoint 6_detail_place

@@ -15,8 +15,11 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 FLOW_SDC    := constraints/flow.sdc constraints/common.sdc /opt/signoff/sdc.tcl
 FLOW_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_DESIGN)'))['files']))")
 FLOW_PLACED := $(FLOW_BUILD)/6_detail_place.odb
+FLOW_FINAL  := $(FLOW_BUILD)/6_final.odb
+FLOW_KIT    := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: synth floorplan pdn scan place check-floorplan early flow-ci
+.PHONY: synth floorplan pdn scan place cts groute droute final gds handoff \
+        check-floorplan early flow-ci signoff
 
 # ============================================================================
 # Stages
@@ -50,6 +53,56 @@ place: scan
 	  flow/6_detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/5_global_place.hash -- \
 	  $(OPENROAD) flow/6_detail_place.tcl
 
+cts: place
+	$(FLOW_RUN) 7_cts $(FLOW_BUILD)/7_cts.odb \
+	  flow/7_cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/6_detail_place.hash -- \
+	  $(OPENROAD) flow/7_cts.tcl
+
+groute: cts
+	$(FLOW_RUN) 8_global_route $(FLOW_BUILD)/8_global_route.odb \
+	  flow/8_global_route.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/7_cts.hash -- \
+	  $(OPENROAD) flow/8_global_route.tcl
+
+droute: groute
+	$(FLOW_RUN) 9_detail_route $(FLOW_BUILD)/9_detail_route.odb \
+	  flow/9_detail_route.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/8_global_route.hash -- \
+	  $(OPENROAD) flow/9_detail_route.tcl
+
+final: droute
+	$(FLOW_RUN) 10_final $(FLOW_FINAL) \
+	  flow/10_final.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/9_detail_route.hash -- \
+	  $(OPENROAD) flow/10_final.tcl
+
+# ============================================================================
+# GDS and hand-off views
+# ============================================================================
+
+# The layer map is the kit's, inside its KLayout technology. The technology
+# names its LEFs relative to the DEF's folder, so a copy for the build folder
+# is written first; with wrong paths the GDS loses its vias with a warning only.
+FLOW_LEFS := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64,$(FLOW_KIT)/lef/$(macro).lef)
+FLOW_GDS  := $(foreach vt,L R SL,$(FLOW_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit's SRAM macros have an abstract and no layout.
+gds: final
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_KIT)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile_.*|fakeram_.*' $(FLOW_RUN) 10_gds $(FLOW_BUILD)/6_final.gds \
+	  $(FLOW_BUILD)/10_final.hash $(FLOW_BUILD)/klayout.lyt -- \
+	  $(FLOW_PIN) klayout -zz -rd design_name=pinhel_sgw -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(FLOW_GDS)" -rd seal_file= -rd out_file=$(FLOW_BUILD)/6_final.gds \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+
+HANDOFF_VIEWS := layout func shift ss tt ff
+
+handoff: final
+	$(foreach view,$(HANDOFF_VIEWS),HANDOFF_VIEW=$(view) $(FLOW_RUN) 11_handoff_$(view) \
+	  $(FLOW_BUILD)/handoff/$(if $(filter layout,$(view)),pinhel_sgw.lef,$(if $(filter func shift,$(view)),pinhel_sgw_$(view).sdc,pinhel_sgw_$(view).lib)) \
+	  flow/11_handoff.tcl $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc constraints/common.sdc \
+	  $(FLOW_BUILD)/10_final.hash -- $(OPENROAD) flow/11_handoff.tcl &&) true
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -61,3 +114,20 @@ early: place
 	signoff run signoff/pinhel_sgw.toml --early $(FLOW_PLACED)
 
 flow-ci: check-floorplan early
+
+# ============================================================================
+# Sign-off from a clean build
+# ============================================================================
+
+# The project's own sign-off scripts, as make targets
+SIGNOFF_SCRIPTS ?=
+
+# Every script runs even when the sign-off command fails, so that one run
+# lists all that is open.
+signoff:
+	rm -rf build/flow
+	$(MAKE) gds handoff FLOW_BUILD=build/flow
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || status=1; done; \
+	exit $$status

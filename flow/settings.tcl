@@ -93,7 +93,7 @@ set south_band        25.0
 set east_column       50.0
 set lane_count        8
 set trace_channel     14.0
-set prefetch_lanes    {3 4}
+set prefetch_lanes    {2 3}
 
 # Macro orientations, held by the floorplan check
 set macro_orient {
@@ -121,9 +121,13 @@ set rail_width        0.018
 set rail_pitch        0.54
 set m5_strap          {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
 set m6_strap          {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
-set m7_strap          {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set m7_strap          {width 0.544 spacing 0.544 pitch 5.4  offset 2.0}
 set m8_strap          {width 1.6   spacing 1.6   pitch 10.8 offset 2.0}
 set m9_strap          {width 1.6   spacing 1.6   pitch 10.8 offset 2.0}
+
+# Over the SRAMs the M5 straps are five times denser, so that each macro's
+# M4 supply rails reach the grid through several straps, not one.
+set sram_m5_strap     {width 0.12  spacing 0.072 pitch 1.08 offset 0.300}
 
 # V6 and V8 arrays at the default pitch break the cut spacing rules.
 set m6_m7_cut_pitch   0.078
@@ -143,6 +147,11 @@ set macro_power_mw    {fakeregfile_64x64 3.0 fakeregfile_128x64 3.0 fakeram_256x
 
 set sync_modules      {sgw_sync sgw_reset_sync}
 
+# Chains for each clock, stitched by placement after global placement. Chains
+# 0 to 21 shift on clk and 22 and 23 on hclk, as the SDC times them.
+set scan_chains       {clk 22 hclk 2}
+set scan_chain_limit  1000
+
 # ============================================================================
 # 5 Global placement and 6 detailed placement
 # ============================================================================
@@ -156,3 +165,39 @@ set path_count        20
 
 # One SDC for both modes; FLOW_SDC points elsewhere for a trial
 set sdc_flow [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$project_dir/constraints/flow.sdc"}]
+
+# ============================================================================
+# 7 Clock tree
+# ============================================================================
+
+# Two clock pins on each 1R1W macro, one on each trace macro
+set sram_clock_pin_count 40
+
+# The platform's clock wire estimate (51 ohm/um) is that of the lower
+# layers; the tree is routed on M4 to M7, so M5 stands for it.
+set cts_wire_layer    M5
+set cts_root_buffer   BUFx12f_ASAP7_75t_L
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_sram_buffer   BUFx8_ASAP7_75t_L
+set cts_sram_levels_up 2
+
+# Margins of the repair at the tree and at global routing, in ps
+set setup_margin      10
+set hold_margin       5
+
+# ============================================================================
+# 8 Global routing and 9 detailed routing
+# ============================================================================
+
+set grt_adjustments   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set drt_end_iteration 64
+
+# ============================================================================
+# 10 Final
+# ============================================================================
+
+# The final views keep the names that the sign-off configuration reads.
+set final_name        6_final
+# One filler set for each Vt, whose implant the filler continues
+set fill_cells        [concat {*}[lmap vt $vt_list { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set rcx_rules         $platform_dir/rcx_patterns.rules

@@ -150,6 +150,7 @@ result [expr {![llength $illegal]}] "macros on the manufacturing grid inside the
 
 # Keep-outs: the halo round each macro and every gap under the minimum channel
 # between macros or between a macro and the core edge hold no standard cell.
+set narrow [expr {$min_channel - 0.001}]
 set keepouts {}
 set boxes [lmap inst $macros {
   set box [$inst getBBox]
@@ -164,18 +165,18 @@ foreach box $boxes {
     lassign $other o_left o_bottom o_right o_top
     set low  [expr {max($bottom, $o_bottom)}]
     set high [expr {min($top, $o_top)}]
-    if {$high > $low && $o_left >= $right && $o_left - $right < $min_channel} {
+    if {$high > $low && $o_left >= $right && $o_left - $right < $narrow} {
       lappend keepouts [list $right $low $o_left $high "gap"]
     }
-    if {$high > $low && $left >= $o_right && $left - $o_right < $min_channel} {
+    if {$high > $low && $left >= $o_right && $left - $o_right < $narrow} {
       lappend keepouts [list $o_right $low $left $high "gap"]
     }
     set low  [expr {max($left, $o_left)}]
     set high [expr {min($right, $o_right)}]
-    if {$high > $low && $o_bottom >= $top && $o_bottom - $top < $min_channel} {
+    if {$high > $low && $o_bottom >= $top && $o_bottom - $top < $narrow} {
       lappend keepouts [list $low $top $high $o_bottom "gap"]
     }
-    if {$high > $low && $bottom >= $o_top && $bottom - $o_top < $min_channel} {
+    if {$high > $low && $bottom >= $o_top && $bottom - $o_top < $narrow} {
       lappend keepouts [list $low $o_top $high $bottom "gap"]
     }
   }
@@ -207,9 +208,9 @@ result [expr {!$unplaced}] "every cell placed ($unplaced not)"
 proc pin_box {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} { error "pin $name missing or unplaced" }
-  set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] \
-    [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    [[$box getTechLayer] getName]
 }
 
 proc edge_of {x y} {
@@ -301,7 +302,141 @@ foreach inst $cells {
 }
 result [expr {![llength $plain_flops] && $scan_flops > 0}] \
   "$scan_flops scan flops, only the [llength $sync_flops] synchronizer flops without scan [lrange $plain_flops 0 4]"
-puts "NOT CHECKED chain count and length: the chains are stitched after placement"
+
+# Chains traced from each scan_in port through SI pins to its scan_out port.
+# Only buffers and inverters may stand between a QN and the next SI.
+proc buffer_like {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+
+proc follow {net} {
+  set reached {}
+  set inversions 0
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend reached [list port [$bterm getName] $inverted] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend reached [list flop $inst $inverted]
+      } elseif {[buffer_like $inst]} {
+        set flip [string match INV* [[$inst getMaster] getName]]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$inverted ^ $flip}]]
+          }
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return NULL
+}
+
+proc clock_root {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[buffer_like $inst]} {
+      set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
+proc driving_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} { return "" }
+    set net [[lindex [lmap iterm [[$driver getInst] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
+  }
+}
+
+set chain_file $build_dir/5_scan_chains.txt
+if {![file exists $chain_file]} { error "missing input: $chain_file" }
+set listed {}
+foreach line [lrange [split [string trim [read [open $chain_file]]] \n] 1 end] {
+  dict set listed [lindex $line 0] [lrange $line 1 end]
+}
+
+set chain_clocks {}
+dict for {clock count} $scan_chains { lappend chain_clocks {*}[lrepeat $count $clock] }
+
+set chain_faults {}
+set on_chain [dict create]
+set lengths {}
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} { lappend chain_faults "scan_in\[$chain\] unconnected"; continue }
+  set net [$port getNet]
+  set members {}
+  set inversions 0
+  set end ""
+  while {1} {
+    set reached [follow $net]
+    if {[llength $reached] != 1} {
+      lappend chain_faults "chain $chain: [llength $reached] scan loads after [llength $members] flops"
+      break
+    }
+    lassign [lindex $reached 0] kind object inverted
+    incr inversions $inverted
+    if {$kind eq "port"} { set end $object; break }
+    if {[dict exists $on_chain [$object getName]]} { lappend chain_faults "chain $chain: loops at [$object getName]"; break }
+    dict set on_chain [$object getName] $chain
+    lappend members $object
+    incr inversions
+    set net [[$object findITerm QN] getNet]
+    if {$net eq "NULL"} { lappend chain_faults "chain $chain: [$object getName] drives nothing"; break }
+  }
+  set length [llength $members]
+  lappend lengths $length
+  if {$end ne "scan_out\[$chain\]"} { lappend chain_faults "chain $chain ends at '$end'" }
+  if {$length == 0 || $length > $scan_chain_limit} { lappend chain_faults "chain $chain holds $length flops" }
+  foreach flop $members {
+    set root [clock_root [[$flop findITerm CLK] getNet]]
+    if {$root ne [lindex $chain_clocks $chain]} {
+      lappend chain_faults "chain $chain: [$flop getName] on '$root', not [lindex $chain_clocks $chain]"
+      break
+    }
+  }
+  foreach flop [list [lindex $members 0] [lindex $members end]] {
+    if {$flop ne "" && [plain [$flop getName]] in $sync_flops} {
+      lappend chain_faults "chain $chain starts or ends on synchronizer [$flop getName]"
+    }
+  }
+  set polarity [expr {$inversions % 2 ? "inverted" : "true"}]
+  if {$length && (![dict exists $listed $chain] || [dict get $listed $chain] ne [list [lindex $chain_clocks $chain] $length \
+      $polarity [plain [[lindex $members 0] getName]] [plain [[lindex $members end] getName]]])} {
+    lappend chain_faults "chain $chain differs from $chain_file"
+  }
+}
+
+set unchained 0
+set off_enable 0
+foreach inst $cells {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![dict exists $on_chain [$inst getName]]} { incr unchained }
+  if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} { incr off_enable }
+}
+if {$unchained} { lappend chain_faults "$unchained scan flops on no chain" }
+if {$off_enable} { lappend chain_faults "$off_enable scan flops with SE not on scan_en" }
+
+result [expr {![llength $chain_faults]}] [format "%d chains (%s), %d to %d flops, at most %d, every scan flop on one, SE on scan_en %s" \
+  [llength $lengths] [join [lmap {clock count} $scan_chains { string cat "$count on $clock" }] ", "] \
+  [tcl::mathfunc::min 1e9 {*}$lengths] [tcl::mathfunc::max 0 {*}$lengths] $scan_chain_limit [lrange $chain_faults 0 4]]
 
 set vt_count {L 0 R 0 SL 0}
 foreach inst $cells {

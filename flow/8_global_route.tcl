@@ -1,0 +1,59 @@
+# ============================================================================
+# 8_global_route.tcl
+# Global routing, repair on routed parasitics, antennas
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint 7_cts
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_dont_use [get_lib_cells [concat {*}[lmap pattern $synth_dont_use { string cat */$pattern }]]]
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+foreach {layer adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/8_global_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing 8_global_route_before_repair
+
+# ============================================================================
+# Repair on routed parasitics
+# ============================================================================
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Only the nets that the repair and the legalizer touched are routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/8_global_route_congestion_repair.rpt
+
+global_connect
+check_supply_pins
+check_placement -verbose -report_file_name $report_dir/8_global_route_placement.rpt
+
+if {[check_antennas -report_file $report_dir/8_global_route_antennas.txt]} {
+  repair_antennas -iterations 3
+  check_placement -verbose
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -global_routing
+report_stage_timing 8_global_route
+report_vt_mix $report_dir/8_global_route_cells.txt
+report_design_area
+save_checkpoint 8_global_route
