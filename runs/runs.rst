@@ -13,4 +13,6 @@ standard-cell area inside the core. A dash means that the stage does not give th
    ====== ========= ================ ========== ========== ========= ========== ===== =========== ==========================
    R01    d894a4e   synthesis        --         --         --        --         --    12,250      :doc:`r01_size`
    R02    d894a4e   detailed place   -711.5     -15.34     -15.9     --         --    13,415      :doc:`r02_first_place`
+   R03    b2af2da   detailed place   -71.3      -1.20      -12.2     --         --    12,454      :doc:`r03_place`
+   R04    b2af2da   clock tree       +5.3       0.00       -4.5      --         --    13,822      :doc:`r04_cts`
    ====== ========= ================ ========== ========== ========= ========== ===== =========== ==========================
