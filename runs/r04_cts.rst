@@ -20,4 +20,4 @@ inputs, whose clocks arrive 30 to 80 ps after their flip-flops' on top of the ma
 
 The tree spreads its latency widely: at SS, clk reaches registers between 156 and
 442 ps, a skew of 269 ps that the repair absorbs. Standard-cell area rose to 13,822 um2
-(51% of the core with the macros).
+(50% of the core with the macros).
