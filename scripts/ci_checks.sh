@@ -8,9 +8,6 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-# Mutants join CI once the bench passes on the RTL. Set to 1 then.
-run_mutants=0
-
 config=signoff/pinhel_sgw.toml
 
 fail() {
@@ -19,24 +16,13 @@ fail() {
 }
 
 # ============================================================================
-# Bench on the RTL
+# Bench, mutants and coverage on the RTL
 # ============================================================================
 
-echo "== lock, design and bench"
-signoff run $config --only lock,design,bench --out build/signoff/ci-bench \
-  || fail "lock, design or bench, see build/signoff/ci-bench"
-
-# ============================================================================
-# Mutants
-# ============================================================================
-
-if [[ $run_mutants -eq 1 ]]; then
-  echo "== mutants"
-  signoff run $config --only design,bench,mutants --out build/signoff/ci-mutants \
-    || fail "mutants, see build/signoff/ci-mutants"
-else
-  echo "== mutants: off until the bench passes"
-fi
+# One run, so that the bench is built once for all three.
+echo "== lock, design, bench, mutants and coverage"
+signoff run $config --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench \
+  || fail "lock, design, bench, mutants or coverage, see build/signoff/ci-bench"
 
 # ============================================================================
 # Flow through placement, floorplan checks and early sign-off
