@@ -439,8 +439,10 @@ fence-cleared records (oldest record first), and log lines and headers.
 
 Each reset pin is taken asynchronously into a synchronizer in its own domain, and the
 synchronizer output passes through two more flip-flops before it reaches the logic. Both
-assertion and release therefore reach every flip-flop on one clock edge, two or three
-edges after the pin changes. Transfers in the cycles before that edge complete normally.
+assertion and release therefore reach every flip-flop on one clock edge. The logic is in
+reset from the third edge after the pin falls and leaves it at the fifth edge after the
+pin rises (one edge later if the pin changes within the setup time of an edge).
+Transfers in the cycles before the reset takes effect complete normally.
 Each reset must be held low for at least 16 clk cycles and 8 hclk cycles, whichever is
 longer (20 ns at the functional clocks). A reset of one domain alone leaves the other
 domain running.
