@@ -356,15 +356,15 @@ package sgw_ref_pkg;
     int      write_index [64];
 
     // Bench state
-    bit      header_seen;
-    int      header_position;
-    int      log_acked;
-    int      log_tags_total;
-    bit      fence_clear;
-    longint  fence_clear_cycle;
-    int      data_written;
-    int      data_acked;
-    bit      latency_checked;
+    bit      header_seen       = 1'b0;
+    int      header_position   = 0;
+    int      log_acked         = 0;
+    int      log_tags_total    = 0;
+    bit      fence_clear       = 1'b0;
+    longint  fence_clear_cycle = -1;
+    int      data_written      = 0;
+    int      data_acked        = 0;
+    bit      latency_checked   = 1'b0;
   endclass
 
   class sgw_txn;
@@ -380,15 +380,15 @@ package sgw_ref_pkg;
     int unsigned seg_length [$];
     addr_t   descriptor_lines [$];
     sgw_record records [$];
-    int      data_writes;
+    int      data_writes = 0;
 
     // Bench state
-    int      data_acked;
-    bit      commit_presented;
-    bit      commit_accepted;
-    bit      commit_acked;
-    int      commit_position;
-    bit      completed;
+    int      data_acked       = 0;
+    bit      commit_presented = 1'b0;
+    bit      commit_accepted  = 1'b0;
+    bit      commit_acked     = 1'b0;
+    int      commit_position  = 0;
+    bit      completed        = 1'b0;
     longint  first_write_cycle;
     longint  data_acked_cycle;
     longint  commit_presented_cycle;

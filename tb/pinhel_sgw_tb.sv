@@ -26,7 +26,7 @@ package sgw_tb_pkg;
     int        line_index;
     sgw_record rec;
     sgw_txn    txn;
-    bit        acked;
+    bit        acked = 1'b0;
     bit        in_log;
   endclass
 
@@ -1197,6 +1197,10 @@ module pinhel_sgw_tb;
     s_pf_ack_valid = clk_pins.pf_ack_valid;
     s_pf_ack_tag   = clk_pins.pf_ack_tag;
     cycle++;
+    if (trace_log_on) begin
+      trace_events0[cycle] = '0;
+      trace_events1[cycle] = '0;
+    end
 
     // ------------------------------------------------------------------------
     // Reset and drain window

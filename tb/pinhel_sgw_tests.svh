@@ -54,12 +54,17 @@
       busy = 100.0 * real'(busy_end_count - busy_start_count) / real'(busy_end_cycle - busy_start_cycle);
       $display("FIGURE write_port_busy_pct %0.1f", busy);
       $display("FIGURE cycles %0d", cycle - start);
+      // The 90% holds from the planned 64 tags on. Below that a tag held for the
+      // 61 cycles from acceptance to acknowledge bounds the rate instead.
       check_begin("O2_header_last_busy");
-      if (busy < 90.0) fail($sformatf("write port busy %0.1f%%, below 90%% (section 7)", busy));
-      check_end($sformatf("write port busy %0.1f%% over cycles %0d to %0d, headers after their old lines",
-                          busy, busy_start_cycle, busy_end_cycle));
+      if (write_tags >= 64 && busy < 90.0) fail($sformatf("write port busy %0.1f%%, below 90%% (section 7)", busy));
+      if (busy > 100.0 * real'(write_tags) / 61.0 + 0.5) begin
+        fail($sformatf("write port busy %0.1f%% above what %0d tags held 61 cycles allow", busy, write_tags));
+      end
+      check_end($sformatf("write port busy %0.1f%% over cycles %0d to %0d at WRITE_TAGS %0d, headers after their old lines",
+                          busy, busy_start_cycle, busy_end_cycle, write_tags));
       check_begin("B3_source_reads_busy");
-      if (busy < 90.0) fail($sformatf("write port busy %0.1f%% with reads of up to 32 cycles", busy));
+      if (write_tags >= 64 && busy < 90.0) fail($sformatf("write port busy %0.1f%% with reads of up to 32 cycles", busy));
       check_end($sformatf("read latency %0d to %0d cycles, persist round trip %0d", read_latency_min,
                           read_latency_max, ACK_BOUND));
     end
@@ -332,12 +337,14 @@
   endtask
 
   // S6: T1 writes X and X+1, and T2 copies from them; then a transaction whose
-  // source overlaps its own destination
+  // source overlaps its own destination, and a source buffer that a later
+  // transaction rewrites
   task automatic check_source_after_write();
     sgw_chain_writer c;
     addr_t           first;
     addr_t           written;
     addr_t           own;
+    addr_t           reused;
     addr_t           dsts [$];
     int unsigned     lens [$];
     int              early;
@@ -356,7 +363,16 @@
     own     = new_destination(512, 0);
     dsts    = '{own + 64'd16};
     lens    = '{300};
-    c.transaction(own + 64'd80, 16'h5603, dsts, lens, 1'b1);
+    c.transaction(own + 64'd80, 16'h5603, dsts, lens, 1'b0);
+
+    // T4 copies from a buffer that the later T5 rewrites: T4 gets the old bytes
+    reused  = new_source(128, 0);
+    dsts    = '{new_destination(200, 9)};
+    lens    = '{90};
+    c.transaction(reused + 64'd10, 16'h5604, dsts, lens, 1'b0);
+    dsts    = '{reused};
+    lens    = '{128};
+    c.transaction(new_source(128, 0), 16'h5605, dsts, lens, 1'b1);
     watch_line = written >> 6;
     watch_reads.delete();
     watch_writes.delete();
@@ -478,6 +494,33 @@
     crash_subset   = 1'b0;
   endtask
 
+  // A 64 KiB transaction holds 1,040 log lines of an 1,100-line region, and
+  // the 8 KiB one after it fits only once all of them are free again
+  task automatic check_large_log_space();
+    sgw_chain_writer c;
+    addr_t           first;
+    addr_t           dsts [$];
+    int unsigned     lens [$];
+
+    check_begin("log_space_large_transaction");
+    program_log(LOG_BASE_RESET + 64'h8000, 1100);
+    set_traffic(100, 100, 100, 1, 8, 4, 30);
+    c     = new_chain();
+    first = c.position;
+    dsts  = '{new_destination(65536, 0)};
+    lens  = '{65536};
+    c.transaction(new_source(65536, 0), 16'h5501, dsts, lens, 1'b0);
+    dsts  = '{new_destination(8192, 0)};
+    lens  = '{8192};
+    c.transaction(new_source(8192, 0), 16'h5502, dsts, lens, 1'b1);
+    issue(first, next_command_id());
+    wait_quiet(40000);
+    check_final();
+    check_log_pointers();
+    check_end($sformatf("log bound %0d and %0d in 1,100 lines, both completed", log_bound(65536, 1), log_bound(8192, 1)));
+    set_traffic(90, 90, 80, 1, 32, 4, 60);
+  endtask
+
   task automatic test_errors();
     sgw_chain_writer c;
     addr_t           chains [$];
@@ -490,6 +533,7 @@
     set_traffic(90, 90, 80, 1, 32, 4, 60);
     start_run(30.0);
     check_log_reuse();
+    check_large_log_space();
     program_log(LOG_BASE_RESET, 1024);
 
     // A 64 KiB transaction in a 1,024-line region: STATUS 2, and the chain goes on

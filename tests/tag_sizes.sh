@@ -46,6 +46,18 @@ for size in "${sizes[@]}"; do
     echo "tag_sizes: WRITE_TAGS $size: workload printed no busy figure" >&2
     status=1
     figure=none
+  else
+    # A tag is held at least 61 cycles (flush in the next cycle, acknowledge 60
+    # cycles after it), so the busy figure cannot pass WRITE_TAGS / 61; from 64
+    # tags on it must reach the 90% of the specification.
+    if ! awk -v f="$figure" -v n="$size" 'BEGIN { exit !(f <= 100.0 * n / 61.0 + 0.5) }'; then
+      echo "tag_sizes: WRITE_TAGS $size: busy $figure% is above the tag bound" >&2
+      status=1
+    fi
+    if [[ $size -ge 64 ]] && ! awk -v f="$figure" 'BEGIN { exit !(f >= 90.0) }'; then
+      echo "tag_sizes: WRITE_TAGS $size: busy $figure% is below 90%" >&2
+      status=1
+    fi
   fi
   echo "WRITE_TAGS $size write_port_busy_pct $figure"
 done
