@@ -576,16 +576,67 @@ control output is unknown after reset, are run as the project's own scripts at s
 12 Trace words of the tracker and walker
 ========================================
 
-The layout of the trace words of source 2 (tracker) and source 3 (walker) is set by the
-RTL and given in the following table.
+The trace words of source 2 (tracker) and source 3 (walker) carry each field one cycle
+after the cycle that it describes. The tracker's word is given in the following table.
 
-.. table:: Trace words of the tracker and walker
+.. table:: Trace word of source 2, tracker
 
-   +--------+----------+----------------------+------------------------------------------+
-   | Source | Bits     | Field                | Meaning                                  |
-   +========+==========+======================+==========================================+
-   |        |          |                      |                                          |
-   +--------+----------+----------------------+------------------------------------------+
+   ====== ================= ==================================================
+   Bits   Field             Meaning
+   ====== ================= ==================================================
+   0      ``ack_hit``       registered acknowledge matched a held tag
+   7:1    ``ack_tag``       its tag
+   9:8    ``ack_kind``      kind of the acknowledged write (log, data, commit)
+   13:10  ``ack_rec``       record slot of the acknowledged write
+   14     ``grant_valid``   write-port grant
+   16:15  ``grant_kind``    kind of the granted write
+   20:17  ``grant_rec``     record slot of the granted write
+   27:21  ``tag_value``     tag offered to the write port
+   28     ``pf_flush``      flush request
+   29     ``retire``        oldest record retired
+   30     ``commit_acked``  commit record acknowledged
+   31     ``r4_hazard``     old-line read held by R4
+   39:32  ``waiting_fence`` open records whose fence has not cleared
+   47:40  ``fence_clear``   open records whose fence has cleared
+   55:48  ``data_ready``    records offering data to the write port
+   63:56  ``rec_valid``     open records
+   70:64  ``free_count``    free write tags
+   74:71  ``oldest``        oldest record slot
+   78:75  ``alloc_ptr``     next record slot to allocate
+   85:79  ``log_pending``   outstanding log writes of the oldest record
+   92:86  ``data_acked``    acknowledged data writes of the oldest record
+   93     ``r4_src_hazard`` source-line read held by R4
+   127:94 --                0
+   ====== ================= ==================================================
+
+The walker's word, source 3, is given in the following table.
+
+.. table:: Trace word of source 3, walker
+
+   ======= ===================== =============================================
+   Bits    Field                 Meaning
+   ======= ===================== =============================================
+   4:0     ``state``             walker state
+   5       ``decode``            a descriptor is decoded in this cycle
+   7:6     ``desc_kind``         kind of that descriptor (head, segment, link)
+   8       ``check_error``       a STATUS 1 completion is written
+   9       ``link``              a link is decoded
+   13:10   ``seg_index``         segment of the transaction being decoded
+   16:14   ``queue_fill``        commands queued
+   17      ``log_stall``         the walk waits for log space
+   18      ``fetch_outstanding`` a descriptor line read is outstanding
+   19      ``old_active``        old-line reads in progress
+   20      ``src_active``        source-line reads in progress
+   23:21   ``log_open``          records holding log-buffer space
+   31:24   ``pf_count``          descriptors held in the prefetch SRAMs
+   47:32   ``head_tag``          tag of the transaction being walked
+   79:48   ``desc_addr``         descriptor address, bits 31:0
+   86:80   ``logbuf_free``       free log-buffer lines
+   93:87   ``stage_free``        free staging lines
+   97:94   ``old_ptr``           record slot of the old-line reads
+   101:98  ``src_rec``           record slot of the source-line reads
+   127:102 --                    0
+   ======= ===================== =============================================
 
 13 Late change provisions
 =========================
