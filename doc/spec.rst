@@ -664,3 +664,28 @@ The flow is Yosys and OpenROAD Tcl, one script per stage with a checkpoint after
 and GDS), driven by make. The sign-off levels are ``pinhel_sgw`` (the frozen design) and
 ``pinhel_sgw_eco`` (the late change). Each has its own configuration in ``signoff/``, which
 includes the locked limits of its name.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit b2af2da, the first RTL that passes the testbench, its
+mutants and its coverage. From then on an RTL change needs a reason from a report, a
+review or a failing test. The outline from which the area goal is set is that of the
+first synthesis of this RTL, given in the following table (run R03 in ``runs/``).
+
+.. table:: Outline at RTL freeze
+
+   ========================= ==========================
+   Item                      Value
+   ========================= ==========================
+   Cells after synthesis     79,304 at WRITE_TAGS 64
+   Standard-cell area        12,134 um2, scan flip-flops counted
+   Macro area                5,946 um2
+   Die                       283.50 x 141.75 um
+   Core                      281.34 x 139.59 um
+   Utilization               46.0%, aspect 2:1
+   ========================= ==========================
+
+The cell count is 1.6 times the planned 50,000. Most of it is in 512-bit and 641-bit line
+registers and their multiplexers, which the planned figure did not count, and WRITE_TAGS
+stays at 64, the value of its range nearest to the planned size.
