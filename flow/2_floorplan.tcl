@@ -50,6 +50,12 @@ set core_need [expr {($cell_area + $macro_area) / $utilization}]
 set height    [expr {($margin * ($aspect + 1) + sqrt(($margin * ($aspect + 1)) ** 2 - $aspect * (4 * $margin ** 2 - $core_need))) / $aspect}]
 set height    [expr {round($height / $row_height) * $row_height}]
 set width     [expr {$aspect * $height}]
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die width height
+  if {abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+    error "frozen die height $height is not a whole number of rows"
+  }
+}
 
 set x0 $margin
 set y0 $margin

@@ -81,7 +81,7 @@ proc driver_of {net} {
 set leaves  [register_leaves $clock_net]
 set buffer_master [[ord::get_db] findMaster $cts_sram_buffer]
 set handle [open $report_dir/7_cts_sram_clocks.txt w]
-puts $handle [format "%-22s %-26s %-26s %s" sram leaf_buffer parent_net distance_um]
+puts $handle [format "%-22s %-26s %-26s %s" sram nearest_leaf feed_net distance_um]
 foreach inst_name [lsort -unique [lmap pin $sram_clock_pins { lindex $pin 0 }]] {
   set macro [$block findInst $inst_name]
   set pins  [lmap pin $sram_clock_pins { if {[lindex $pin 0] ne $inst_name} continue; $macro findITerm [lindex $pin 1] }]

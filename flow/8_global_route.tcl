@@ -30,14 +30,24 @@ report_stage_timing 8_global_route_before_repair
 # Repair on routed parasitics
 # ============================================================================
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-# Only the nets that the repair and the legalizer touched are routed again.
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/8_global_route_congestion_repair.rpt
+# Each round repairs on the parasitics of the present routes, legalizes, and
+# routes again only the nets that the repair and the legalizer touched. The
+# rerouted nets can lose some of what the repair gained, so a second round
+# repairs on the new routes; the report of each round says how much was lost.
+set grt_rounds 2
+for {set round 1} {$round <= $grt_rounds} {incr round} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  report_stage_timing 8_global_route_repair_$round
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $report_dir/8_global_route_congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  report_stage_timing 8_global_route_rerouted_$round
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+}
 
 global_connect
 check_supply_pins

@@ -84,6 +84,11 @@ set core_margin_rows  4
 set macro_halo        2.0
 set min_channel       14.0
 
+# The outline is fixed at RTL freeze (specification, section RTL freeze): die
+# width and height in um. Empty sizes the die from synthesis at the
+# utilization above, as at the first synthesis.
+set frozen_die        {283.50 141.75}
+
 # Scan flops replace DFFHQN flops after the floorplan, so the outline counts
 # their area already.
 set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

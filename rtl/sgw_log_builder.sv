@@ -184,10 +184,13 @@ module sgw_log_builder #(
   logic             s1_first;
   logic             s1_last;
   logic [RW-1:0]    s1_index;
-  logic [7:0][31:0] s1_partial;
+  logic [7:0][31:0] s1_old_partial;
+  logic [2:0][31:0] s1_small_partial;
   logic [7:0][31:0] old_partial;
-  logic [7:0][31:0] small_partial;
+  logic [2:0][31:0] small_partial;
   logic             s1_clk;
+  logic             s1_old_clk;
+  logic             s1_small_clk;
 
   localparam logic [1:0] OP_OLD    = 2'd0;
   localparam logic [1:0] OP_HEADER = 2'd1;
@@ -208,15 +211,16 @@ module sgw_log_builder #(
   end
 
   // Partials of the returned line and of the header or commit lanes are
-  // formed apart, so the late return valid selects 32-bit results only.
+  // formed and registered apart. The late return valid then reaches only the
+  // two clock gate enables and the few control flops, never the 256 partial
+  // bits (the placed timing reports of the frozen RTL showed the return valid
+  // driving a 256-bit select across the die).
   for (genvar k = 0; k < 8; k++) begin : g_lane
     for (genvar j = 0; j < 32; j++) begin : g_bit
       localparam logic [63:0] MASK = lane_mask(k, j);
       assign old_partial[k][j] = ^(old_data[64*k +: 64] & MASK);
       if (k < 3) begin : g_small
         assign small_partial[k][j] = ^(small_lanes[k] & MASK);
-      end else begin : g_zero
-        assign small_partial[k][j] = 1'b0;
       end
     end
   end
@@ -236,8 +240,29 @@ module sgw_log_builder #(
     .gated_clk (s1_clk)
   );
 
+  sgw_clock_gate u_s1_old_gate (
+    .clk       (clk),
+    .enable    (old_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s1_old_clk)
+  );
+
+  always_ff @(posedge s1_old_clk) begin
+    s1_old_partial <= old_partial;
+  end
+
+  sgw_clock_gate u_s1_small_gate (
+    .clk       (clk),
+    .enable    (take_commit_slot || take_header_slot),
+    .scan_en   (scan_en),
+    .gated_clk (s1_small_clk)
+  );
+
+  always_ff @(posedge s1_small_clk) begin
+    s1_small_partial <= small_partial;
+  end
+
   always_ff @(posedge s1_clk) begin
-    s1_partial <= old_valid ? old_partial : small_partial;
     s1_op      <= old_valid ? OP_OLD : (take_commit_slot ? OP_COMMIT : OP_HEADER);
     s1_first   <= old_first;
     s1_last    <= old_last;
@@ -286,7 +311,8 @@ module sgw_log_builder #(
   // CRC stage 2: combine with the running state
   // ==========================================================================
 
-  logic [31:0]   partial_sum;
+  logic [31:0]   old_sum;
+  logic [31:0]   small_sum;
   logic [31:0]   state;
   logic [31:0]   state_in;
   logic [31:0]   state_effect;
@@ -300,10 +326,16 @@ module sgw_log_builder #(
   logic          finish_clk;
   logic          commit_crc_clk;
 
+  // The old line's sum feeds the running state; the header and commit sums
+  // feed their own registers, so no select by operation is needed here.
   always_comb begin
-    partial_sum = '0;
+    old_sum = '0;
     for (int k = 0; k < 8; k++) begin
-      partial_sum = partial_sum ^ s1_partial[k];
+      old_sum = old_sum ^ s1_old_partial[k];
+    end
+    small_sum = '0;
+    for (int k = 0; k < 3; k++) begin
+      small_sum = small_sum ^ s1_small_partial[k];
     end
   end
 
@@ -339,7 +371,7 @@ module sgw_log_builder #(
   );
 
   always_ff @(posedge state_clk) begin
-    state <= partial_sum ^ state_effect;
+    state <= old_sum ^ state_effect;
   end
 
   sgw_clock_gate u_finish_gate (
@@ -350,7 +382,7 @@ module sgw_log_builder #(
   );
 
   always_ff @(posedge finish_clk) begin
-    finish_state <= partial_sum ^ state_effect;
+    finish_state <= old_sum ^ state_effect;
     finish_index <= s1_index;
   end
 
@@ -362,7 +394,7 @@ module sgw_log_builder #(
   );
 
   always_ff @(posedge commit_crc_clk) begin
-    commit_crc <= ~(partial_sum ^ INIT_EFFECT);
+    commit_crc <= ~(small_sum ^ INIT_EFFECT);
   end
 
   for (genvar e = 0; e < RS; e++) begin : g_partial
@@ -377,7 +409,7 @@ module sgw_log_builder #(
     );
 
     always_ff @(posedge partial_clk) begin
-      partial <= partial_sum;
+      partial <= small_sum;
     end
 
     assign pending_partial[e] = partial;

@@ -202,6 +202,7 @@ module sgw_write_port #(
   logic header_take;
   logic position_clk;
   logic header_clk;
+  logic header_txn_clk;
 
   assign header_take = take_log && log_header_ready;
 
@@ -260,10 +261,25 @@ module sgw_write_port #(
   always_ff @(posedge header_clk) begin
     if (!rst_n) begin
       header_sequence <= '0;
-      header_txn      <= '0;
     end else begin
       header_sequence <= header_sequence + 1'b1;
-      header_txn      <= log_last ? header_txn + 1'b1 : header_txn;
+    end
+  end
+
+  // The transaction count advances only on a transaction's last header, so
+  // it has a gate of its own rather than a hold select behind the header gate.
+  sgw_clock_gate u_header_txn_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (header_take && log_last)),
+    .scan_en   (scan_en),
+    .gated_clk (header_txn_clk)
+  );
+
+  always_ff @(posedge header_txn_clk) begin
+    if (!rst_n) begin
+      header_txn <= '0;
+    end else begin
+      header_txn <= header_txn + 1'b1;
     end
   end
 
