@@ -64,14 +64,13 @@ puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
 
-# Delay recipe: repeated structural choices, SOP balancing of deep XOR and
-# AND chains and delay mapping, then sizing against the driver and load above.
+# Delay recipe: structural choices and delay-optimal mapping, then sizing
+# against the driver and load above. The AIG rewriting recipes (&syn2,
+# &synch2) turned the adders and range compares back into ripple chains,
+# about 300 ps slower at zero wire load.
 set abc_recipe [join {
-  strash &get,-n &st &dch &nf
-  &st &syn2 &if,-g,-K,6 &synch2 &nf
-  &st &syn2 &if,-g,-K,6 &synch2 &nf
-  &st &syn2 &if,-g,-K,6 &synch2 &nf
-  &put buffer,-c topo stime,-c upsize,-c dnsize,-c
+  strash dch {map -B 0.9}
+  topo {stime -c} {buffer -c} {upsize -c} {dnsize -c}
 } ";"]
 
 setundef -zero

@@ -122,12 +122,13 @@ flow-ci: check-floorplan early
 # The project's own sign-off scripts, as make targets
 SIGNOFF_SCRIPTS ?=
 
-# Every script runs even when the sign-off command fails, so that one run
-# lists all that is open.
+# Stages are redone when their inputs' content changes, so from a clean
+# checkout every stage runs. Every script runs even when the sign-off command
+# fails, so that one run lists all that is open. The run records its main
+# figures in runs/signoff.csv, which is committed with the design.
 signoff:
-	rm -rf build/flow
 	$(MAKE) gds handoff FLOW_BUILD=build/flow
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) --record --out build/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || status=1; done; \
 	exit $$status
