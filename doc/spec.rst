@@ -689,3 +689,19 @@ first synthesis of this RTL, given in the following table (run R03 in ``runs/``)
 The cell count is 1.6 times the planned 50,000. Most of it is in 512-bit and 641-bit line
 registers and their multiplexers, which the planned figure did not count, and WRITE_TAGS
 stays at 64, the value of its range nearest to the planned size.
+
+Changes after the freeze are listed in the following table, each with the report that
+called for it. The outline above stays fixed through them.
+
+.. table:: RTL changes after the freeze
+
+   ======== =================================================== ===============================
+   Commit   Change                                              Reason
+   ======== =================================================== ===============================
+   4cf0795  ``header_txn`` of the write port gets its own clock The clock-gating check listed
+            gate instead of a hold select behind the header     it as the one wide register
+            gate                                                bank loaded without a gate
+   4cf0795  The CRC lane partials of the old line and of the    Placed timing ended on the
+            header and commit lanes are registered and summed   return valid selecting 256
+            apart                                               partial bits across the die
+   ======== =================================================== ===============================

@@ -224,6 +224,9 @@ module pinhel_sgw_tb;
   // (interface specification, section 8)
   localparam int RESET_LANDS    = 3;
   localparam int RELEASE_EDGES  = 5;
+
+  // A pin change nearer than this to a clk edge may be taken one edge late
+  localparam real EDGE_MARGIN_NS = 0.05;
   int     hclk_phase_ps;
 
   int     mw_ready_pct;
@@ -352,6 +355,13 @@ module pinhel_sgw_tb;
   bit     drain_ready_seen;
   int     hrst_low_edges;
   bit     expect_epoch_switch;
+
+  // Last rst_n release: its phase in the clk cycle, and the first edges,
+  // counted from the pin, that show pf_flush and cmd_ready
+  realtime release_phase_ns;
+  bit      release_clear;
+  int      release_flush_edge;
+  int      release_ready_edge;
 
   // Statistics
   longint writes_total;
@@ -1139,6 +1149,13 @@ module pinhel_sgw_tb;
     end
   end
 
+  // Phase of the rst_n release. At an edge the clock process may or may not
+  // have run yet, and either order leaves the release marked as not clear.
+  always @(posedge rst_n) begin
+    release_phase_ns = $realtime - clk_rise_ns;
+    release_clear    = release_phase_ns > EDGE_MARGIN_NS && release_phase_ns < period_ns - EDGE_MARGIN_NS;
+  end
+
   always @(negedge hclk) begin
     ahb_pins.hreadyout = ahb_hreadyout;
     ahb_pins.hresp     = ahb_hresp;
@@ -1238,8 +1255,14 @@ module pinhel_sgw_tb;
       cpl_pending = 1'b0;
     end
     if (!s_rst_n && rst_low_edges == 1) begin
-      reset_write_edge = 0;
-      reset_quiet_edge = 0;
+      reset_write_edge   = 0;
+      reset_quiet_edge   = 0;
+      release_flush_edge = 0;
+      release_ready_edge = 0;
+    end
+    if (judge && since_release >= 1) begin
+      if (s_pf_flush && release_flush_edge == 0) release_flush_edge = int'(since_release);
+      if (s_cmd_ready && release_ready_edge == 0) release_ready_edge = int'(since_release);
     end
     if (!s_rst_n && reset_quiet_edge == 0 && !s_cmd_ready && !s_cpl_valid && !s_mrq_valid && !s_mw_valid && !s_pf_flush) begin
       reset_quiet_edge = rst_low_edges;
@@ -1840,6 +1863,10 @@ module pinhel_sgw_tb;
     clk_reset_acted     = 1'b0;
     drain_flush_seen    = 1'b0;
     drain_ready_seen    = 1'b0;
+    release_phase_ns    = 0.0;
+    release_clear       = 1'b0;
+    release_flush_edge  = 0;
+    release_ready_edge  = 0;
     hrst_low_edges      = 0;
     expect_epoch_switch = 1'b0;
     writes_total        = 0;

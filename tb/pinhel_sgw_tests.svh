@@ -854,7 +854,49 @@
 
     // D: rst_n at several phases of the clk cycle during a burst of media writes
     check_reset_alignment();
+
+    // E: rst_n released at several phases of the clk cycle
+    check_release_edges();
     check_log_pointers();
+  endtask
+
+  // The logic leaves reset at the fifth clk edge after rst_n rises, so pf_flush
+  // shows first in the cycle after that edge, and cmd_ready stays 0 for the
+  // DRAIN_CYCLES cycles that follow it. Each release is kept clear of an edge.
+  task automatic check_release_edges();
+    real    phases [4];
+    longint release_cycle;
+    longint start;
+    check_begin("reset_release_edges");
+    phases = '{0.1, 0.35, 0.6, 0.85};
+    foreach (phases[j]) begin
+      traffic_commands(1, 3, 3000);
+      start = writes_total;
+      while (writes_total < start + 10 + 5 * j && !quiet()) @(posedge clk);
+      #(INPUT_HOLD_NS);
+      rst_n = 1'b0;
+      repeat (22) @(posedge clk);
+      #(phases[j] * period_ns);
+      rst_n         = 1'b1;
+      release_cycle = cycle;
+      after_clk_reset(release_cycle);
+
+      if (!release_clear) begin
+        fail($sformatf("rst_n released %0.3f ns after a clk edge, too near an edge", release_phase_ns));
+      end
+      if (release_flush_edge != RELEASE_EDGES + 1) begin
+        fail($sformatf("rst_n released %0.3f ns after a clk edge: first pf_flush seen at edge %0d, expected edge %0d",
+                       release_phase_ns, release_flush_edge, RELEASE_EDGES + 1));
+      end
+      if (release_ready_edge <= RELEASE_EDGES + DRAIN_CYCLES) begin
+        fail($sformatf("rst_n released %0.3f ns after a clk edge: cmd_ready seen at edge %0d, inside the drain window",
+                       release_phase_ns, release_ready_edge));
+      end
+      $display("reset_release_edges: released %0.3f ns after a clk edge, first pf_flush seen at edge %0d, first cmd_ready at edge %0d",
+               release_phase_ns, release_flush_edge, release_ready_edge);
+    end
+    check_end($sformatf("rst_n released at four phases of the clk cycle, pf_flush in the cycle after edge %0d each time",
+                        RELEASE_EDGES));
   endtask
 
   // S3: the reset reaches every flip-flop on one edge, so no write is presented
