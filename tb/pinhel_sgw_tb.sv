@@ -225,8 +225,9 @@ module pinhel_sgw_tb;
   localparam int RESET_LANDS    = 3;
   localparam int RELEASE_EDGES  = 5;
 
-  // A pin change nearer than this to a clk edge may be taken one edge late
+  // A pin change nearer than this to a clock edge may be taken one edge late
   localparam real EDGE_MARGIN_NS = 0.05;
+  localparam real HCLK_PERIOD_NS = 2.5;
   int     hclk_phase_ps;
 
   int     mw_ready_pct;
@@ -462,11 +463,11 @@ module pinhel_sgw_tb;
     #0.005;
     #(hclk_phase_ps / 1000.0 + 0.005);
     forever begin
-      #1.25;
+      #(HCLK_PERIOD_NS / 2.0);
       hclk_rise_ns = $realtime;
       hclk_edges++;
       hclk         = 1'b1;
-      #1.25 hclk = 1'b0;
+      #(HCLK_PERIOD_NS / 2.0) hclk = 1'b0;
     end
   end
 

@@ -999,6 +999,101 @@
     check_final();
     check_log_pointers();
     check_end("hresetn alone in each of 10 hclk cycles of a register access, after odd and even write counts, with traffic running");
+
+    check_hreset_release_edges();
+  endtask
+
+  // Transfers are pipelined at hclk edges 4 and 5 after hresetn rises. The
+  // slave is still in reset at edge 4, so that transfer is ignored and its data
+  // phase ends at edge 5 with OKAY and no wait state, while the transfer of
+  // edge 5 is served. Read data of the ignored read is not specified and is not
+  // checked. Each release is kept clear of an edge, which rules out the later
+  // sixth edge.
+  task automatic check_hreset_release_edges();
+    real       phases [4];
+    longint    release_edge;
+    realtime   release_phase;
+    bit [31:0] mask_value;
+    bit [31:0] match_value;
+    bit        write_pair;
+    string     pair_name;
+    int        waits;
+    check_begin("hreset_release_edges");
+    phases = '{0.1, 0.35, 0.6, 0.85};
+    foreach (phases[j]) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        write_pair  = kind == 0;
+        pair_name   = "writes";
+        if (!write_pair) pair_name = "reads";
+        mask_value  = 32'(rng.next()) | 32'h1;
+        match_value = 32'(rng.next());
+        reg_write(REG_TRACE_MASK, mask_value);
+        reg_write(REG_TRACE_MATCH, match_value);
+
+        // Reset for 10 hclk cycles
+        @(posedge hclk);
+        #(INPUT_HOLD_NS);
+        hresetn = 1'b0;
+        repeat (10) @(posedge hclk);
+        #(phases[j] * HCLK_PERIOD_NS);
+        hresetn       = 1'b1;
+        release_edge  = hclk_edges;
+        release_phase = $realtime - hclk_rise_ns;
+        if (release_phase < EDGE_MARGIN_NS || release_phase > HCLK_PERIOD_NS - EDGE_MARGIN_NS) begin
+          fail($sformatf("hresetn released %0.3f ns after an hclk edge, too near an edge", release_phase));
+        end
+
+        // Edge 4: write of TRACE_MASK or read of ID
+        while (hclk_edges < release_edge + RELEASE_EDGES - 2) @(posedge hclk);
+        #(INPUT_HOLD_NS);
+        ahb_hsel   = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_hsize  = 3'd2;
+        ahb_hwrite = write_pair;
+        ahb_haddr  = write_pair ? REG_TRACE_MASK : REG_ID;
+        @(posedge hclk);
+
+        // Edge 5: write of TRACE_MATCH or read of TRACE_MASK
+        #(INPUT_HOLD_NS);
+        ahb_hwdata = ~mask_value;
+        ahb_haddr  = write_pair ? REG_TRACE_MATCH : REG_TRACE_MASK;
+        @(posedge hclk);
+        if (ahb_pins.hreadyout !== 1'b1 || ahb_pins.hresp !== 1'b0) begin
+          fail($sformatf("hresetn released %0.3f ns after an hclk edge: transfer of edge %0d ends with hreadyout %b hresp %b, expected 1 and 0",
+                         release_phase, RELEASE_EDGES - 1, ahb_pins.hreadyout, ahb_pins.hresp));
+        end
+
+        // Data phase of the edge 5 transfer
+        #(INPUT_HOLD_NS);
+        ahb_hsel   = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwdata = ~match_value;
+        waits      = 0;
+        do begin
+          @(posedge hclk);
+          waits++;
+          if (ahb_pins.hresp !== 1'b0) begin
+            fail($sformatf("hresetn released %0.3f ns after an hclk edge: ERROR on the transfer of edge %0d",
+                           release_phase, RELEASE_EDGES));
+            break;
+          end
+        end while (ahb_pins.hreadyout !== 1'b1 && waits < 1000);
+        if (ahb_pins.hreadyout !== 1'b1) fail("transfer of the first edge after hresetn gets no response");
+        if (!write_pair && ahb_pins.hrdata !== mask_value) begin
+          fail($sformatf("hresetn released %0.3f ns after an hclk edge: read of edge %0d returned %h, TRACE_MASK holds %h",
+                         release_phase, RELEASE_EDGES, ahb_pins.hrdata, mask_value));
+        end
+
+        reg_expect(REG_TRACE_MASK, 32'hFFFF_FFFF, mask_value,
+                   $sformatf("TRACE_MASK after %s at edges 4 and 5 after hresetn", pair_name));
+        reg_expect(REG_TRACE_MATCH, 32'hFFFF_FFFF, write_pair ? ~match_value : match_value,
+                   $sformatf("TRACE_MATCH after %s at edges 4 and 5 after hresetn", pair_name));
+        $display("hreset_release_edges: released %0.3f ns after an hclk edge, %s, edge %0d transfer ended %0d edges later",
+                 release_phase, pair_name, RELEASE_EDGES, waits);
+      end
+    end
+    check_end($sformatf("hresetn released at four phases of the hclk cycle, writes and reads at edges %0d and %0d",
+                        RELEASE_EDGES - 1, RELEASE_EDGES));
   endtask
 
   // ==========================================================================
