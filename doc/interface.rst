@@ -472,7 +472,9 @@ domain running.
                                           takes its first address phase at the fifth rising
                                           edge of hclk after ``hresetn`` rises (the sixth if
                                           ``hresetn`` rises within the setup time of an edge),
-                                          and ignores transfers before it
+                                          and ignores transfers before it; the data phase of
+                                          an ignored transfer ends with ``ahb_hreadyout`` 1,
+                                          ``ahb_hresp`` 0 and read data 0
    ====================================== ===================================================
 
 Every clk-domain register is reset by ``rst_n`` only, so the clk logic never sees a
