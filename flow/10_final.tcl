@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint 9_detail_route
+load_checkpoint 9_eco
 set_layer_parasitics
 
 # ============================================================================

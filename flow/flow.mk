@@ -18,7 +18,7 @@ FLOW_PLACED := $(FLOW_BUILD)/6_detail_place.odb
 FLOW_FINAL  := $(FLOW_BUILD)/6_final.odb
 FLOW_KIT    := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: synth floorplan pdn scan place cts groute droute final gds handoff \
+.PHONY: synth floorplan pdn scan place cts groute droute eco final gds handoff \
         check-floorplan early flow-ci signoff
 
 # ============================================================================
@@ -68,9 +68,14 @@ droute: groute
 	  flow/9_detail_route.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/8_global_route.hash -- \
 	  $(OPENROAD) flow/9_detail_route.tcl
 
-final: droute
+eco: droute
+	$(FLOW_RUN) 9_eco $(FLOW_BUILD)/9_eco.odb \
+	  flow/9_eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/9_detail_route.hash -- \
+	  $(OPENROAD) flow/9_eco.tcl
+
+final: eco
 	$(FLOW_RUN) 10_final $(FLOW_FINAL) \
-	  flow/10_final.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/9_detail_route.hash -- \
+	  flow/10_final.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/9_eco.hash -- \
 	  $(OPENROAD) flow/10_final.tcl
 
 # ============================================================================

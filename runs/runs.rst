@@ -15,4 +15,5 @@ standard-cell area inside the core. A dash means that the stage does not give th
    R02    d894a4e   detailed place   -711.5     -15.34     -15.9     --         --    13,415      :doc:`r02_first_place`
    R03    b2af2da   detailed place   -71.3      -1.20      -12.2     --         --    12,454      :doc:`r03_place`
    R04    b2af2da   clock tree       +5.3       0.00       -4.5      --         --    13,822      :doc:`r04_cts`
+   R05    4cf0795   clock tree       -71.3      -0.27      +3.6      --         --    --          :doc:`r05_synthesis_recipe`
    ====== ========= ================ ========== ========== ========= ========== ===== =========== ==========================
