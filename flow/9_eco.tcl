@@ -45,6 +45,9 @@ set before [placement_state]
 set violated [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
 
 if {$violated} {
+  # The legalizer must be set up before the first buffer is placed at a pin,
+  # or insert_buffer crashes in its legality check.
+  detailed_placement
   global_route -start_incremental
 
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
