@@ -7,10 +7,14 @@ include = "signoff/pinhel_sgw.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's build folder; -D flow_build=FOLDER judges another build.
+[vars]
+flow_build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow_build/1_synth.v"
+odb   = "$flow_build/6_final.odb"
+gds   = "$flow_build/6_final.gds"
 
 # ============================================================================
 # Ports: drivers and loads at the chip level, and budgets in shift
