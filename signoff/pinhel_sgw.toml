@@ -80,3 +80,71 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched after placement"
+
+# ============================================================================
+# Constant outputs and unread inputs of the interface
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["cpl_data[34]", "cpl_data[35]", "cpl_data[37]", "cpl_data[38]", "cpl_data[39]",
+          "cpl_data[40]", "cpl_data[41]", "cpl_data[42]", "cpl_data[43]", "cpl_data[44]",
+          "cpl_data[45]", "cpl_data[46]", "cpl_data[47]", "cpl_data[48]", "cpl_data[49]",
+          "cpl_data[50]", "cpl_data[51]", "cpl_data[52]", "cpl_data[53]", "cpl_data[54]",
+          "cpl_data[55]", "cpl_data[56]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]",
+          "cpl_data[60]", "cpl_data[61]", "cpl_data[62]", "cpl_data[63]"]
+reason = "completion bits 63:37 are 0, and STATUS takes the values 0 to 2 only, so its bits 35:34 stay 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[0]", "cmd_data[1]", "cmd_data[2]", "cmd_data[3]"]
+reason = "descriptors are 16-byte aligned, so the low four bits of the chain address are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[80]", "cmd_data[81]", "cmd_data[82]", "cmd_data[83]", "cmd_data[84]",
+          "cmd_data[85]", "cmd_data[86]", "cmd_data[87]", "cmd_data[88]", "cmd_data[89]",
+          "cmd_data[90]", "cmd_data[91]", "cmd_data[92]", "cmd_data[93]", "cmd_data[94]",
+          "cmd_data[95]", "cmd_data[96]", "cmd_data[97]", "cmd_data[98]", "cmd_data[99]",
+          "cmd_data[100]", "cmd_data[101]", "cmd_data[102]", "cmd_data[103]", "cmd_data[104]",
+          "cmd_data[105]", "cmd_data[106]", "cmd_data[107]", "cmd_data[108]", "cmd_data[109]",
+          "cmd_data[110]", "cmd_data[111]", "cmd_data[112]", "cmd_data[113]", "cmd_data[114]",
+          "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]",
+          "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]",
+          "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
+reason = "command bits 127:80 are ignored by the command format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are word accesses, so the byte address bits are ignored; HTRANS bit 1 alone marks a transfer, so BUSY is served as IDLE"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["req_toggle", "ack_toggle"]
+reason = "register access handshake: each toggle enters a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_sync.retime_2", "u_hrst_sync.retime_2"]
+reason = "each domain's reset state is synchronized into the other, which answers or waits on it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["req_wdata", "req_word", "req_write"]
+reason = "held in hclk from the request toggle until its acknowledge; the clk side loads them only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ack_rdata"]
+reason = "held in clk from the acknowledge toggle until the next request; the slave loads it only after the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+reason = "each reset pin enters only its own synchronizer"
+
