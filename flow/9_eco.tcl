@@ -1,7 +1,12 @@
 # ============================================================================
 # 9_eco.tcl
-# Timing ECO on the routed database
+# Timing ECO on the routed database, threshold swaps only
 # ============================================================================
+
+# The cells of the three threshold flavors share footprints and pins, so a
+# swap keeps every wire. A buffer or a resize would need its nets routed
+# again, and an incremental detailed route of the routed block reported over
+# a million markers and ran out of memory, so this stage changes masters only.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -12,106 +17,78 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_dont_use [get_lib_cells [concat {*}[lmap pattern $synth_dont_use { string cat */$pattern }]]]
 
-set block [ord::get_db_block]
-
 # ============================================================================
 # Extracted timing of the routed design
 # ============================================================================
 
-proc extract_timing {name} {
-  global build_dir rcx_rules
-  define_process_corner -ext_model_index 0 $rcx_rules
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/$name.spef
-  foreach corner {ss ff} { read_spef -corner $corner $build_dir/$name.spef }
-}
+define_process_corner -ext_model_index 0 $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/9_eco.spef
+foreach corner {ss ff} { read_spef -corner $corner $build_dir/9_eco.spef }
 
-extract_timing 9_eco_before
 report_stage_timing 9_eco_before
 
 # ============================================================================
-# Repair
+# Setup: faster flavors on the failing paths
 # ============================================================================
 
-proc placement_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  return $state
+# Every swap marks the cell's nets for the global router, which must be in
+# incremental mode to take them (a swap outside it crashes in addDirtyNet).
+global_route -start_incremental
+
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -match_cell_footprint -verbose
+
+# ============================================================================
+# Hold: slower flavors on the failing paths
+# ============================================================================
+
+# A data cell on a hold path moves from LVT or SLVT to RVT where its setup
+# slack keeps a margin; clock cells and flops stay as they are.
+proc slower_master {master} {
+  if {![regsub {_ASAP7_75t_(L|SL)$} [$master getName] {_ASAP7_75t_R} name]} { return "" }
+  return [[ord::get_db] findMaster $name]
 }
 
-set before [placement_state]
-set violated [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
+set hold_setup_margin 40e-12
+set swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 5 -slack_max 0]
+  if {[llength $paths] == 0} break
 
-if {$violated} {
-  # The legalizer must be set up before the first buffer is placed at a pin,
-  # or insert_buffer crashes in its legality check.
-  detailed_placement
-  global_route -start_incremental
-
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 0 -verbose
-
-  # The resizer leaves some hold endpoints behind (RSZ-0064), mostly scan
-  # inputs fed straight from the previous flop. Each gets a buffer at its pin.
-  set eco_buffer BUFx2_ASAP7_75t_L
-  set count 0
-  for {set round 1} {$round <= 4} {incr round} {
-    set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
-    if {[llength $paths] == 0} break
-    foreach path $paths {
-      set pin   [get_property $path endpoint]
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} continue
-      lassign [$iterm getAvgXY] found x y
-      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      insert_buffer -buffer_cell $eco_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location $location -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-      incr count
+  # The path pins are collected first, because a slack query or a swap
+  # invalidates the paths.
+  set pins {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
     }
   }
-  puts "9_eco  delay buffers at hold endpoints $count"
-
-  detailed_placement
-  check_placement -verbose -report_file_name $report_dir/9_eco_placement.rpt
-
-  # Every net of a cell that was added, moved or resized loses its wires, so
-  # the router connects it again.
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set touched [$net getName] $net
-    }
+  set candidates {}
+  foreach pin [lsort -unique $pins] {
+    if {[get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} [$master getName]]} continue
+    if {[string match {clkbuf*} [$inst getName]] || [string match {delaybuf*} [$inst getName]]} continue
+    set slower [slower_master $master]
+    if {$slower eq "" || $slower eq "NULL"} continue
+    if {[get_property $pin slack_max] < $hold_setup_margin} continue
+    dict set candidates [$inst getName] [list $inst $slower]
   }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {[dict size $candidates] == 0} break
+  foreach {name entry} $candidates {
+    lassign $entry inst slower
+    $inst swapMaster $slower
+    incr swaps
   }
-  puts "9_eco  nets rerouted [dict size $touched]"
-
-  global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
-  detailed_route -droute_end_iter $drt_end_iteration -output_drc $report_dir/9_eco_drc.rpt -verbose 1
-
-  set rounds 0
-  while {[check_antennas -report_file $report_dir/9_eco_antennas.txt] && $rounds < 3} {
-    repair_antennas
-    detailed_route -droute_end_iter $drt_end_iteration -output_drc $report_dir/9_eco_drc.rpt -verbose 1
-    incr rounds
-  }
-  puts "9_eco  DRC markers [detailed_route_num_drvs]  antenna rounds $rounds"
-  if {![design_is_routed]} { error "nets are left unrouted after the ECO" }
-
-  extract_timing 9_eco_after
 }
+puts "9_eco  threshold swaps for hold $swaps"
+
+# The guides of the swapped cells' nets are renewed; their wires stay.
+global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
 
 report_stage_timing 9_eco
-global_connect
-check_supply_pins
-report_design_area
+report_vt_mix $report_dir/9_eco_cells.txt
 save_checkpoint 9_eco
