@@ -34,6 +34,8 @@ report_stage_timing 9_eco_before
 
 # Every swap marks the cell's nets for the global router, which must be in
 # incremental mode to take them (a swap outside it crashes in addDirtyNet).
+# The mode is never ended: its end routes the marked nets again and drops
+# their detailed wires, which left 32 nets open in the first sign-off run.
 global_route -start_incremental
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -match_cell_footprint -verbose
@@ -86,9 +88,8 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "9_eco  threshold swaps for hold $swaps"
 
-# The guides of the swapped cells' nets are renewed; their wires stay.
-global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
 
 report_stage_timing 9_eco
 report_vt_mix $report_dir/9_eco_cells.txt
+if {![design_is_routed]} { error "nets are left unrouted after the ECO" }
 save_checkpoint 9_eco
