@@ -89,9 +89,14 @@ parasitics pass. The misses, each a row of ``signoff/pending``:
                         M2.S.6 330, V1.S.3 6, M4.S.2 2) and 8 M2 shapes missing from the GDS
    lvs                  the same 8 M2 shapes
    rtl                  374 register next states of the CRC pipeline not matched to the RTL
+   routing              corner spacing on M2 to M7 (7,936 on M3), minimum area on M2
+                        (27,474), end-of-line and spacing on M3 and M4, none of them in the
+                        router's own count of 0
+   clocks               port skew 55.5 ps against 47.1 ps at 44 port registers (SS);
+                        clock slew 60.8 ps against 60 ps at 2 pins (TT)
    ==================== ===================================================================
 
-The DRC classes and the missing shapes have not been traced to their cause yet. The
+The DRC and routing classes and the missing shapes have not been traced to their cause yet. The final stage writes the database before extraction, and whether the router's patch shapes reach the saved database was not checked; the minimum-area markers point there. The
 register match fails behind ``u_log_builder.s1_op``, which synthesis re-encoded into a
 register with no RTL partner; the synthesized and final netlists are equivalent, and gate
 simulation and the bench pass on them.
