@@ -16,5 +16,5 @@ standard-cell area inside the core. A dash means that the stage does not give th
    R03    b2af2da   detailed place   -71.3      -1.20      -12.2     --         --    12,454      :doc:`r03_place`
    R04    b2af2da   clock tree       +5.3       0.00       -4.5      --         --    13,822      :doc:`r04_cts`
    R05    4cf0795   clock tree       -71.3      -0.27      +3.6      --         --    --          :doc:`r05_synthesis_recipe`
-   R06    4cf0795   GDS, sign-off     -2.4       -0.002     -24.8     0          0     14,356      :doc:`r06_first_pass`
+   R06    4cf0795   GDS, sign-off     -81.7      -0.094     -4.1      0          0     14,356      :doc:`r06_first_pass`
    ====== ========= ================ ========== ========== ========= ========== ===== =========== ==========================
