@@ -41,11 +41,13 @@ opt_clean -purge
 splitnets
 yosys rename -wire t:*DFF*
 
-# Synchronizer flops stay plain flops, so the scan stage needs their names.
+# Synchronizer stages stay plain flops, so the scan stage needs their names.
 set sync_select [concat t:*DFF* [lmap module $sync_modules { string cat a:src=*/$module.sv:* }] \
   [lrepeat [expr {[llength $sync_modules] - 1}] %u] %i]
 set sync_flops [lmap cell [split [string trim [tee -q -s result.string select -list {*}$sync_select]] \n] {
-  string range $cell [string length $top/] end
+  set name [string range $cell [string length $top/] end]
+  if {[lsearch -exact [lmap pattern $sync_not_stages { string match $pattern $name }] 1] >= 0} continue
+  set name
 }]
 set handle [open $build_dir/1_synth_sync.txt w]
 puts $handle [join $sync_flops \n]

@@ -25,6 +25,31 @@ if {$block eq "NULL"} { error "no block in $odb_file" }
 proc um {value} { ord::dbu_to_microns $value }
 proc plain {name} { string map {\\ {}} $name }
 
+# Buffers, inverters and delay cells pass a chain, a clock or a data bit on
+proc buffer_like {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return NULL
+}
+
+proc input_net {inst} {
+  [lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet
+}
+
+# Cell that drives a flop's D pin, through buffers and inverters
+proc d_source {flop} {
+  set net [[$flop findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![buffer_like $inst]} { return $inst }
+    set net [input_net $inst]
+  }
+  return ""
+}
+
 set failures 0
 proc result {ok what} {
   global failures
@@ -49,6 +74,37 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Synchronizer stages
+# ============================================================================
+
+# Synthesis lists every flop of the synchronizer modules, and so also the two
+# retiming flops behind each reset synchronizer. Only the first stage, fed from
+# outside the list, and the stage right after it are taken as synchronizer flops.
+set listed [split [string trim [read [open $sync_file]]] \n]
+set listed_flops [dict create]
+foreach inst $cells {
+  set name [plain [$inst getName]]
+  if {$name in $listed} { dict set listed_flops $name $inst }
+}
+foreach name $listed {
+  if {![dict exists $listed_flops $name]} { error "synchronizer flop $name of $sync_file is not in $odb_file" }
+}
+
+set first_stages {}
+dict for {name inst} $listed_flops {
+  set source [d_source $inst]
+  if {$source eq "" || ![dict exists $listed_flops [plain [$source getName]]]} { lappend first_stages $name }
+}
+set sync_flops $first_stages
+dict for {name inst} $listed_flops {
+  set source [d_source $inst]
+  if {$source ne "" && [plain [$source getName]] in $first_stages} { lappend sync_flops $name }
+}
+set not_stages [lmap name $listed { if {$name in $sync_flops} continue; set name }]
+puts [format "INFO %d synchronizer stages of %d listed flops, not stages: %s" \
+  [llength $sync_flops] [llength $listed] [join $not_stages {, }]]
+
+# ============================================================================
 # Outline and utilization
 # ============================================================================
 
@@ -57,7 +113,6 @@ result [expr {abs($width / $height - $aspect) < 0.01 * $aspect && $width > $heig
 
 # Starting utilization from the synthesized netlist, each flop outside the
 # synchronizers at the area of its scan twin, against the placed core
-set sync_flops [split [string trim [read [open $sync_file]]] \n]
 set handle [open $netlist]
 set text [read $handle]
 close $handle
@@ -138,15 +193,14 @@ foreach wrapper {u_txn_ram u_trace_ram_0 u_trace_ram_1} {
 }
 result $east_ok "table and trace macros in the east column"
 
-set grid [[ord::get_db_tech] getManufacturingGrid]
-set illegal {}
+# The manufacturing grid, the die and overlaps are the sign-off macros check's.
+set outside {}
 foreach inst $macros {
-  lassign [$inst getOrigin] x y
   set box [$inst getBBox]
-  if {$x % $grid || $y % $grid || [um [$box xMin]] < $x0 || [um [$box yMin]] < $y0 ||
-      [um [$box xMax]] > $x1 || [um [$box yMax]] > $y1} { lappend illegal [$inst getName] }
+  if {[um [$box xMin]] < $x0 || [um [$box yMin]] < $y0 ||
+      [um [$box xMax]] > $x1 || [um [$box yMax]] > $y1} { lappend outside [$inst getName] }
 }
-result [expr {![llength $illegal]}] "macros on the manufacturing grid inside the core [join $illegal {, }]"
+result [expr {![llength $outside]}] "macros inside the core [join $outside {, }]"
 
 # Keep-outs: the halo round each macro and every gap under the minimum channel
 # between macros or between a macro and the core edge hold no standard cell.
@@ -305,7 +359,6 @@ result [expr {![llength $plain_flops] && $scan_flops > 0}] \
 
 # Chains traced from each scan_in port through SI pins to its scan_out port.
 # Only buffers and inverters may stand between a QN and the next SI.
-proc buffer_like {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
 
 proc follow {net} {
   set reached {}
@@ -335,11 +388,6 @@ proc follow {net} {
   return $reached
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
-  return NULL
-}
-
 proc clock_root {net} {
   while {1} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -349,7 +397,7 @@ proc clock_root {net} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm CLK] getNet]
     } elseif {[buffer_like $inst]} {
-      set net [[lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
+      set net [input_net $inst]
     } else {
       return ""
     }
@@ -361,7 +409,7 @@ proc driving_port {net} {
     foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} { return "" }
-    set net [[lindex [lmap iterm [[$driver getInst] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
+    set net [input_net [$driver getInst]]
   }
 }
 

@@ -17,3 +17,9 @@ set tie_hi {TIEHIx1_ASAP7_75t_L H}
 set tie_lo {TIELOx1_ASAP7_75t_L L}
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
+
+# Synchronizer modules: their flops stay plain flops, out of the scan chains.
+# The reset synchronizer also holds two plain retiming flops behind its two
+# stages; those are ordinary logic and are scanned like any other flop.
+set sync_modules      {sgw_sync sgw_reset_sync}
+set sync_not_stages   {*.retime_1$* *.retime_2$*}

@@ -3,8 +3,6 @@
 # Scan chain settings
 # ============================================================================
 
-set sync_modules      {sgw_sync sgw_reset_sync}
-
 # Chains for each clock, stitched by placement after global placement. Chains
 # 0 to 21 shift on clk and 22 and 23 on hclk, as the SDC times them.
 set scan_chains       {clk 22 hclk 2}
