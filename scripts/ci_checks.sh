@@ -16,19 +16,36 @@ fail() {
 }
 
 # ============================================================================
-# Bench, mutants and coverage on the RTL
+# Function and flow side by side
 # ============================================================================
 
-# One run, so that the bench is built once for all three.
-echo "== lock, design, bench, mutants and coverage"
-signoff run $config --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench \
-  || fail "lock, design, bench, mutants or coverage, see build/signoff/ci-bench"
+# The function checks and the flow through placement share nothing, so they
+# run at once on separate cores; each keeps its log, which is printed when it
+# fails. Both are waited for, so that one run reports both.
+mkdir -p build/ci
+function_log=build/ci/function.log
+flow_log=build/ci/flow.log
 
-# ============================================================================
-# Flow through placement, floorplan checks and early sign-off
-# ============================================================================
+echo "== lock, design, bench, mutants and coverage (log $function_log)"
+( taskset -c 8-14 signoff run $config --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci-bench ) > $function_log 2>&1 &
+function_pid=$!
 
-echo "== flow through placement"
-make flow-ci || fail "flow through placement, floorplan check or early sign-off"
+echo "== flow through placement, floorplan check and early sign-off (log $flow_log)"
+( make flow-ci FLOW_CPUS=0-7 ) > $flow_log 2>&1 &
+flow_pid=$!
+
+status=0
+if ! wait $function_pid; then
+  tail -n 60 $function_log
+  echo "CI: lock, design, bench, mutants or coverage failed, see build/signoff/ci-bench"
+  status=1
+fi
+if ! wait $flow_pid; then
+  tail -n 60 $flow_log
+  echo "CI: flow through placement, floorplan check or early sign-off failed"
+  status=1
+fi
+[ $status -eq 0 ] || fail "see the logs above"
 
 echo "CI PASS"
