@@ -1,6 +1,6 @@
 # ============================================================================
 # check_eco_placement.tcl
-# Frozen standard cells left in place by the ECO
+# Frozen cells and macros left in place by the ECO
 # ============================================================================
 # Usage: openroad -no_init -exit scripts/check_eco_placement.tcl
 #        (env FROZEN_ODB, ECO_ODB, optional ECO_PLACEMENT_MIN in percent)
@@ -60,6 +60,22 @@ if {!$total} {
   exit 1
 }
 
+# ============================================================================
+# Macros
+# ============================================================================
+
+set macros      0
+set macro_moves {}
+foreach inst [$frozen getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macros
+  set other [$eco findInst [$inst getName]]
+  if {$other eq "NULL" || [$other getLocation] ne [$inst getLocation] ||
+      [$other getOrient] ne [$inst getOrient] || [[$other getMaster] getName] ne [[$inst getMaster] getName]} {
+    lappend macro_moves [$inst getName]
+  }
+}
+
 set share [expr {100.0 * $kept / $total}]
 puts [format "%-22s %8d" frozen_cells $total]
 puts [format "%-22s %8d" at_frozen_location $kept]
@@ -67,6 +83,13 @@ puts [format "%-22s %8d" moved $moved]
 puts [format "%-22s %8d" removed $removed]
 puts [format "%-22s %8.2f %%" share_in_place $share]
 if {[llength $examples]} { puts "moved, first: [join $examples {, }]" }
+puts [format "%-22s %8d" frozen_macros $macros]
+puts [format "%-22s %8d" macros_changed [llength $macro_moves]]
+
+if {!$macros || [llength $macro_moves]} {
+  puts "FAIL eco_placement: macros moved, removed or changed: [join $macro_moves {, }]"
+  exit 1
+}
 
 if {$share < $minimum} {
   puts [format "FAIL eco_placement: %.2f%% of the frozen standard cells in place, under %.2f%%" $share $minimum]

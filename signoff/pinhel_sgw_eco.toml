@@ -8,27 +8,26 @@ design  = "eco/design.json"
 patience = 4
 
 # ============================================================================
-# Physical views of the ECO database, to be set with the ECO flow
+# Physical views of the ECO database
 # ============================================================================
 
-# The ECO build folder and the start database follow the ECO stages in
-# eco/late_eco.mk (late-gds). The block stays out of the configuration until
-# that build has been run and judged. [frozen] compares the ECO database with
-# the frozen one. Logic is left out of keep because the late change adds
-# registers, and placement because up to 5% of the cells may move.
-#
-# [vars]
-# eco_build = "build/eco"
-#
-# [files]
-# synth = "$eco_build/1_synth.v"
-# odb   = "$eco_build/6_final.odb"
-# gds   = "$eco_build/6_final.gds"
-#
-# [frozen]
-# start  = "build/flow/9_eco.odb"
-# keep   = ["ports", "pins", "pin_order", "outline"]
-# reason = "the late change keeps the outline, pins and macro placement of the frozen database"
+# The ECO stages of eco/late_eco.mk (late-gds) write these files. [frozen]
+# compares the ECO database with the signed-off frozen one. Logic is left out
+# of keep because the late change adds registers, and placement because up to
+# 5% of the cells may move; the project's placement check measures that share
+# and the macros' places.
+[vars]
+eco_build = "build/eco"
+
+[files]
+synth = "$eco_build/1_synth.v"
+odb   = "$eco_build/6_final.odb"
+gds   = "$eco_build/6_final.gds"
+
+[frozen]
+start  = "build/flow/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the late change keeps the ports, pins and outline of the frozen database"
 
 # ============================================================================
 # Ports: drivers and loads at the chip level, and budgets in shift

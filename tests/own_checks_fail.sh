@@ -25,7 +25,7 @@ openroad_run="taskset -c $CHECKS_CPUS openroad -no_init -no_splash -exit -thread
 checks=("$@")
 [[ ${#checks[@]} -gt 0 ]] || checks=(check-scan-shift check-scan-chains check-x-rtl check-x-final check-vt-share
                                      check-clock-gating check-utilization check-clock-tree check-latency
-                                     check-floorplan check-port-delays)
+                                     check-floorplan check-port-delays check-eco-placement)
 status=0
 
 # ============================================================================
@@ -156,6 +156,14 @@ PY
       fi
       expect_failure $check 'FAIL port_delays: .*pf_flush \(hold only\)' \
         env SDC="$work/sdc/flow.sdc" $openroad_run scripts/check_port_delays.tcl
+      ;;
+    check-eco-placement)
+      odb=$(doctored_db moved_macro) || { status=1; continue; }
+      expect_failure $check-macro 'FAIL eco_placement: macros moved' \
+        env FROZEN_ODB="$base_odb" ECO_ODB="$odb" $openroad_run scripts/check_eco_placement.tcl
+      odb=$(doctored_db shifted_cells) || { status=1; continue; }
+      expect_failure $check-cells 'FAIL eco_placement: 9[0-4]\.[0-9]+% of the frozen standard cells in place' \
+        env FROZEN_ODB="$base_odb" ECO_ODB="$odb" $openroad_run scripts/check_eco_placement.tcl
       ;;
     *)
       echo "FAIL unknown check $check"

@@ -64,6 +64,35 @@ switch $fault {
     [$flop findITerm CLK] disconnect
     puts "doctor: CLK of [$flop getName] disconnected"
   }
+  moved_macro {
+    # One SRAM shifted by one placement grid step
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + 54}] $y
+      $inst setPlacementStatus FIRM
+      puts "doctor: [$inst getName] moved east by 54 dbu"
+      break
+    }
+  }
+  shifted_cells {
+    # Every sixteenth standard cell shifted by one site, 6.25% of them
+    set count 0
+    set shifted 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      if {[incr count] % 16} continue
+      lassign [$inst getLocation] x y
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + 54}] $y
+      $inst setPlacementStatus $status
+      incr shifted
+    }
+    puts "doctor: $shifted of $count standard cells shifted by one site"
+  }
   misplaced_pin {
     # pf_flush moved from the south-east corner to the west edge
     set bterm [$block findBTerm pf_flush]
