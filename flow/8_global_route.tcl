@@ -40,6 +40,7 @@ for {set round 1} {$round <= $grt_rounds} {incr round} {
   repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $grt_hold_margin -verbose
+  buffer_hold_endpoints grt$round $hold_endpoint_buffer 2 $grt_setup_margin
   report_stage_timing 8_global_route_repair_$round
 
   # Only new and resized cells are legalized. Left free, the legalizer

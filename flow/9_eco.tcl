@@ -46,24 +46,7 @@ if {$violated} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
-  # The resizer leaves a few hold endpoints behind (RSZ-0064), mostly scan
-  # inputs fed straight from the previous flop. Each gets a buffer at its pin.
-  set count 0
-  for {set round 1} {$round <= 3} {incr round} {
-    set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
-    if {![llength $paths]} break
-    foreach path $paths {
-      set pin   [get_property $path endpoint]
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} continue
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-      incr count
-    }
-  }
-  puts "9_eco  delay buffers at hold endpoints $count"
+  buffer_hold_endpoints eco $hold_endpoint_buffer 3 $eco_setup_margin
 
   eco_legalize $before 9_eco
   eco_reroute $before 9_eco

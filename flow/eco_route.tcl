@@ -29,6 +29,33 @@ proc changed_insts {before} {
   return $changed
 }
 
+# The resizer leaves some hold endpoints behind (RSZ-0064), mostly SRAM data
+# inputs and scan inputs fed straight from a flop. Each gets a buffer at its
+# pin, in rounds, unless its setup slack is under the margin.
+proc buffer_hold_endpoints {stage buffer rounds setup_margin_ps} {
+  set count 0
+  set skipped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Path objects do not outlive the next timing query, so pins first
+    set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+    set pins [lmap path $paths { get_property $path endpoint }]
+    if {![llength $pins]} break
+    foreach pin $pins {
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack ne "" && $setup_slack < $setup_margin_ps} { incr skipped; continue }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${stage}_hold_$count -net_name ${stage}_hold_net_$count
+      incr count
+    }
+  }
+  puts "$stage  delay buffers at hold endpoints $count, left for setup $skipped"
+  return $count
+}
+
 # Unchanged cells are locked while the legalizer runs, so that only new and
 # resized cells move.
 proc eco_legalize {before stage} {
