@@ -12,7 +12,8 @@ ECO_DESIGN      := eco/design.json
 
 LATE_STAGE      := $(if $(filter 0,$(LATE_ECO_ROUTE)),late_eco_placed,9_eco)
 
-.PHONY: late-frozen late-synth late-changes late-eco late-final late-gds late-check-placement
+.PHONY: late-frozen late-synth late-changes late-eco late-final late-gds late-check-placement \
+        check-trigger-latency
 
 # ============================================================================
 # Frozen design
@@ -69,3 +70,9 @@ late-gds: late-final
 late-check-placement:
 	FROZEN_ODB=$(ECO_FROZEN)/9_eco.odb ECO_ODB=$(ECO_BUILD)/$(LATE_STAGE).odb \
 	  $(OPENROAD) scripts/check_eco_placement.tcl
+
+check-trigger-latency:
+	bash scripts/check_trigger_latency.sh
+
+# make signoff runs these after the late change's sign-off run
+ECO_SIGNOFF_SCRIPTS := late-check-placement check-trigger-latency

@@ -128,12 +128,18 @@ flow-ci: check-floorplan early
 SIGNOFF_SCRIPTS ?=
 
 # Stages are redone when their inputs' content changes, so from a clean
-# checkout every stage runs. Every script runs even when the sign-off command
-# fails, so that one run lists all that is open. The run records its main
-# figures in runs/signoff.csv, which is committed with the design.
+# checkout every stage runs. Both levels are signed off: the frozen design,
+# then the late change on its routed database. Every script runs even when a
+# sign-off command fails, so that one run lists all that is open. Each run
+# records its main figures in runs/signoff.csv, which is committed.
+ECO_CONFIG ?= signoff/pinhel_sgw_eco.toml
+
 signoff:
 	$(MAKE) gds handoff FLOW_BUILD=build/flow
 	status=0; \
 	signoff run $(CONFIG) --record --out build/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || status=1; done; \
+	$(MAKE) late-gds && $(MAKE) handoff FLOW_BUILD=build/eco || status=1; \
+	signoff run $(ECO_CONFIG) --record --out build/signoff/eco || status=1; \
+	for script in $(ECO_SIGNOFF_SCRIPTS); do $(MAKE) $$script || status=1; done; \
 	exit $$status
