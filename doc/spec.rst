@@ -719,9 +719,11 @@ to 0. The late change thus adds no trace word flip-flop and no connection at the
 "Design, Test and Evaluation of Trace-Buffer Inserted FPGA System", section 4 (Primary
 Results), finds that once a trigger unit and trace buffers are inserted into a placed and
 routed design, the critical path is the control net from the trigger unit to the distant
-trace buffers. Its section 5 (Conclusion) names pipelining as the remedy. Here the new
-logic is placed in the free area of the east column beside the tracker, and the trace SRAMs
-stand at the north-east corner, up to about 100 um away. The trigger decision is therefore
+trace buffers. Its section 5 (Conclusion) names pipelining as the remedy. Here each new
+cell is placed in the free sites nearest the cells that it connects to, so the trigger
+logic lands in the free area of the east column beside the tracker, while the read
+multiplexer of the new register lands beside the register block. The trace SRAMs stand at
+the north-east corner, up to about 100 um from the tracker. The trigger decision is therefore
 registered once in the tracker (``fence_trigger``) before it reaches the capture control,
 and only registers of the trace (``trace_armed`` and ``trace_write_index``) drive the
 enable, write enable and address of the trace SRAMs. Two register stages thus lie between

@@ -23,7 +23,7 @@ LATE_STAGE      := $(if $(filter 0,$(LATE_ECO_ROUTE)),late_eco_placed,9_eco)
 # folder made elsewhere (ECO_FROZEN_BUILT=1) is taken as it is.
 late-frozen:
 ifeq ($(ECO_FROZEN_BUILT),1)
-	test -f $(ECO_FROZEN)/1_synth.v -a -f $(ECO_FROZEN)/9_eco.odb
+	test -f $(ECO_FROZEN)/1_synth.v -a -f $(ECO_FROZEN)/9_eco.odb -a -f $(ECO_FROZEN)/9_eco.spef
 else
 	$(MAKE) --no-print-directory eco FLOW_BUILD=$(ECO_FROZEN)
 endif
@@ -51,8 +51,8 @@ late-changes: late-frozen late-synth
 late-eco: late-changes
 	FLOW_BUILD=$(ECO_BUILD) ECO_FROZEN=$(ECO_FROZEN) LATE_ECO_ROUTE=$(LATE_ECO_ROUTE) \
 	  $(FLOW_RUN) $(LATE_STAGE) $(ECO_BUILD)/$(LATE_STAGE).odb \
-	  eco/late_eco.tcl flow/eco_route.tcl $(FLOW_COMMON) $(call flow_settings,8) \
-	  $(ECO_FROZEN)/9_eco.odb $(ECO_BUILD)/late_changes.hash -- \
+	  eco/late_eco.tcl flow/eco_route.tcl flow/extract.tcl $(FLOW_COMMON) $(call flow_settings,8) $(FLOW_SDC) \
+	  $(ECO_FROZEN)/9_eco.odb $(ECO_FROZEN)/9_eco.spef $(ECO_BUILD)/late_changes.hash -- \
 	  $(OPENROAD) eco/late_eco.tcl
 
 # The flow's final stage and GDS recipe on the ECO build. Their prerequisites

@@ -4,16 +4,18 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join $flow_dir extract.tcl]
 source [file join $flow_dir eco_route.tcl]
 package require json
 
 if {![info exists ::env(ECO_FROZEN)]} { error "ECO_FROZEN (frozen build folder) is not set" }
 set frozen_odb   $::env(ECO_FROZEN)/9_eco.odb
+set frozen_spef  $::env(ECO_FROZEN)/9_eco.spef
 set change_list  $build_dir/late_changes.txt
 set cone_file    $build_dir/late_cones.json
 set eco_route    [expr {![info exists ::env(LATE_ECO_ROUTE)] || $::env(LATE_ECO_ROUTE)}]
 set eco_report   $report_dir/late_eco.txt
-foreach file [list $frozen_odb $change_list $cone_file] {
+foreach file [list $frozen_odb $frozen_spef $change_list $cone_file] {
   if {![file isfile $file]} { error "late_eco: $file is missing" }
 }
 
@@ -286,6 +288,7 @@ proc unloaded {net} {
 
 set swept {}
 set work $old_nets
+set thinned_nets $old_nets
 while {[llength $work]} {
   set net [$block findNet [lindex $work end]]
   set work [lrange $work 0 end-1]
@@ -316,6 +319,7 @@ while {[llength $work]} {
   }
   odb::dbInst_destroy $inst
   lappend work {*}$inputs
+  lappend thinned_nets {*}$inputs
 }
 puts "late_eco: cone cells [llength $cone_insts]  new registers [dict size $new_flops]  swept cells [llength $swept]"
 
@@ -323,25 +327,23 @@ puts "late_eco: cone cells [llength $cone_insts]  new registers [dict size $new_
 # Placement
 # ============================================================================
 
-# The new cells go into the east column above the south band. Each cell is
-# drawn to the centroid of the other pins on its nets; the frozen pins hold
-# the solution in place. Clock and scan pins are not connected yet.
-set dbu      [$block getDbUnitsPerMicron]
-set core     [$block getCoreArea]
-set column_x [list [expr {[$core xMax] - round($east_column * $dbu)}] [$core xMax]]
-set column_y [list [expr {[$core yMin] + round($south_band * $dbu)}] [$core yMax]]
-set new_insts [concat $cone_insts $tie_insts [lmap {register flop} $new_flops { lindex $flop 0 }]]
+# Each new cell is drawn to the centroid of the other pins on its nets, and
+# the frozen pins hold the solution in place. Clock and scan pins are not
+# connected yet. A net with more frozen pins than spread_limit (a reset or an
+# enable) spans the block, so it is left out rather than pull its cells to
+# the middle.
+set dbu          [$block getDbUnitsPerMicron]
+set core         [$block getCoreArea]
+set spread_limit 32
+set new_insts    [concat $cone_insts $tie_insts [lmap {register flop} $new_flops { lindex $flop 0 }]]
 
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set column_center [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] \
-                        [expr {([lindex $column_y 0] + [lindex $column_y 1]) / 2}]]
 set movable {}
 foreach inst $new_insts { dict set movable [$inst getName] 1 }
-foreach inst $new_insts { set position([$inst getName]) $column_center }
 
 set net_pins {}
 foreach inst $new_insts {
@@ -362,6 +364,7 @@ foreach inst $new_insts {
       set box [$bterm getBBox]
       lappend fixed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
+    if {[llength $fixed] > $spread_limit} continue
     dict set net_pins [$net getName] [list $fixed $moving]
   }
 }
@@ -369,6 +372,25 @@ foreach inst $new_insts {
 set nets_of {}
 dict for {name pins} $net_pins {
   foreach cell [lsort -unique [lindex $pins 1]] { dict lappend nets_of $cell $name }
+}
+
+# Start at the frozen pins
+set core_center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+foreach inst $new_insts {
+  set cell [$inst getName]
+  set position($cell) $core_center
+  if {![dict exists $nets_of $cell]} continue
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach name [dict get $nets_of $cell] {
+    foreach point [lindex [dict get $net_pins $name] 0] {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+      incr count
+    }
+  }
+  if {$count} { set position($cell) [list [expr {$x / $count}] [expr {$y / $count}]] }
 }
 
 for {set round 0} {$round < 40} {incr round} {
@@ -399,19 +421,15 @@ for {set round 0} {$round < 40} {incr round} {
   foreach cell [array names next] { set position($cell) $next($cell) }
 }
 
-# Free sites of the column, one string of 0 (free) and 1 (taken) per row
+# Free sites of the core, one string of 0 (free) and 1 (taken) per row
 set rows {}
 foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
-  set spacing [$row getSpacing]
-  if {$row_y < [lindex $column_y 0] || $row_y + [[$row getSite] getHeight] > [lindex $column_y 1]} continue
-  set first [expr {max(0, ([lindex $column_x 0] - $row_x + $spacing - 1) / $spacing)}]
-  set last  [expr {min([$row getSiteCount], ([lindex $column_x 1] - $row_x) / $spacing) - 1}]
-  if {$last < $first} continue
-  dict lappend rows $row_y [list [expr {$row_x + $first * $spacing}] $spacing [$row getOrient] [string repeat 0 [expr {$last - $first + 1}]]]
+  dict lappend rows $row_y [list $row_x [$row getSpacing] [$row getOrient] [string repeat 0 [$row getSiteCount]]]
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_base   [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+set row_list   [lsort -integer [dict keys $rows]]
 
 proc take_sites {x_min y_min x_max y_max} {
   global rows row_height row_base
@@ -437,7 +455,6 @@ foreach inst [$block getInsts] {
   if {[dict exists $movable [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} continue
   set box [$inst getBBox]
   set margin [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
-  if {[$box xMax] + $margin <= [lindex $column_x 0] || [$box yMax] + $margin <= [lindex $column_y 0]} continue
   take_sites [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
 foreach blockage [$block getBlockages] {
@@ -445,17 +462,23 @@ foreach blockage [$block getBlockages] {
   take_sites [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# Each cell takes the free run of sites nearest its target, widest cells first.
+# Each cell takes the free run of sites nearest its target, widest cells
+# first. Rows are searched outward from the target row.
 set order [lsort -integer -decreasing -index 1 [lmap inst $new_insts { list $inst [[$inst getMaster] getWidth] }]]
+set distances {}
 foreach item $order {
   lassign $item inst width
   lassign $position([$inst getName]) target_x target_y
-  set target_x [expr {min(max($target_x, [lindex $column_x 0]), [lindex $column_x 1] - $width)}]
-  set target_y [expr {min(max($target_y, [lindex $column_y 0]), [lindex $column_y 1] - $row_height)}]
+  set target_x [expr {min(max(round($target_x - $width / 2), [$core xMin]), [$core xMax] - $width)}]
+  set target_y [expr {min(max(round($target_y - $row_height / 2), [$core yMin]), [$core yMax] - $row_height)}]
+  set nearest [expr {max(0, min([llength $row_list] - 1, ($target_y - [lindex $row_list 0]) / $row_height))}]
   set best {}
-  foreach row_y [lsort -integer [dict keys $rows]] {
+  for {set step 0} {$step < 2 * [llength $row_list]} {incr step} {
+    set index [expr {$step % 2 ? $nearest - ($step + 1) / 2 : $nearest + $step / 2}]
+    if {$index < 0 || $index >= [llength $row_list]} continue
+    set row_y [lindex $row_list $index]
     set distance_y [expr {abs($row_y - $target_y)}]
-    if {[llength $best] && $distance_y >= [lindex $best 0]} continue
+    if {[llength $best] && $distance_y >= [lindex $best 0] + $row_height} break
     foreach segment [dict get $rows $row_y] {
       lassign $segment start spacing orient sites
       set need [expr {($width + $spacing - 1) / $spacing}]
@@ -469,12 +492,13 @@ foreach item $order {
       }
     }
   }
-  if {![llength $best]} { error "late_eco: the east column has no room for [$inst getName]" }
+  if {![llength $best]} { error "late_eco: the core has no room for [$inst getName]" }
   lassign $best cost x y orient
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   take_sites $x $y [expr {$x + $width}] [expr {$y + $row_height}]
+  lappend distances [ord::dbu_to_microns $cost]
 }
 
 # ============================================================================
@@ -626,6 +650,91 @@ if {[llength $flops]} {
 }
 
 # ============================================================================
+# Timing repair
+# ============================================================================
+
+# Frozen nets keep the extracted parasitics of the frozen design. Every net
+# of an added, moved or resized cell, and every net that lost a load in the
+# sweep, is estimated from placement instead.
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells [concat {*}[lmap pattern $synth_dont_use { string cat */$pattern }]]]
+estimate_parasitics -placement
+read_corner_spef $frozen_spef
+
+proc estimate_changed_nets {before} {
+  global thinned_nets
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [changed_insts $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+  }
+  foreach name $thinned_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set nets $name $net }
+  }
+  # The estimate of a single net leaves the delays already computed in
+  # place, so they are invalidated here.
+  foreach net [dict values $nets] { est::estimate_parasitic_net [sta::find_net [$net getName]] }
+  sta::delays_invalid
+  return [dict size $nets]
+}
+
+# Setup at SS and hold at FF: worst and total negative slack in ps
+proc stage_figures {} {
+  set ss [sta::find_scene ss]
+  set ff [sta::find_scene ff]
+  return [lmap value [list [sta::worst_slack_scene $ss max] [sta::total_negative_slack_scene_cmd $ss max] \
+                           [sta::worst_slack_scene $ff min] [sta::total_negative_slack_scene_cmd $ff min]] {
+    sta::time_sta_ui $value
+  }]
+}
+
+puts "late_eco: nets estimated from placement [estimate_changed_nets $before]"
+report_stage_timing late_eco_before
+set timing_before [stage_figures]
+
+# Repair is held to the nets of the new cells, other than clock and scan
+# enable nets, and to the cells on those nets. The frozen paths and the scan
+# enable tree stay as routed, so that only the change is legalized and
+# rerouted. The hold is released after the repair, before any database is
+# written.
+set repair_nets {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "SE"} continue
+    dict set repair_nets [$net getName] 1
+  }
+}
+set repair_insts {}
+foreach name [dict keys $repair_nets] {
+  foreach iterm [[$block findNet $name] getITerms] { dict set repair_insts [[$iterm getInst] getName] 1 }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $repair_insts [$inst getName]] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+foreach net [$block getNets] {
+  if {[dict exists $repair_nets [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+puts "late_eco: cells open to repair [dict size $repair_insts]  nets [dict size $repair_nets]"
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+foreach object $held { $object setDoNotTouch 0 }
+
+# ============================================================================
 # Legalization
 # ============================================================================
 
@@ -633,6 +742,11 @@ eco_legalize $before late_eco
 puts "late_eco: check_placement passed"
 global_connect
 check_supply_pins
+
+estimate_changed_nets $before
+report_stage_timing late_eco
+set timing_after [stage_figures]
+set changed [changed_insts $before]
 
 # ============================================================================
 # Report
@@ -664,8 +778,14 @@ puts $handle [format "%-26s %.1f" new_cell_area_um2 $area]
 puts $handle [format "%-26s %.2f %.2f %.2f %.2f" new_cells_box_um \
   [ord::dbu_to_microns [lindex $box_x 0]] [ord::dbu_to_microns [lindex $box_y 0]] \
   [ord::dbu_to_microns [lindex $box_x end]] [ord::dbu_to_microns [lindex $box_y end]]]
-puts $handle [format "%-26s %.2f %.2f %.2f %.2f" east_column_um \
-  {*}[lmap value [list [lindex $column_x 0] [lindex $column_y 0] [lindex $column_x 1] [lindex $column_y 1]] { ord::dbu_to_microns $value }]]
+puts $handle [format "%-26s %.2f %.2f" target_distance_um \
+  [expr {[tcl::mathop::+ 0.0 {*}$distances] / max(1, [llength $distances])}] [tcl::mathfunc::max 0.0 {*}$distances]]
+puts $handle [format "%-26s %d" changed_cells [llength $changed]]
+foreach {stage figures} [list placed $timing_before repaired $timing_after] {
+  lassign $figures setup_wns setup_tns hold_wns hold_tns
+  puts $handle [format "%-26s %.1f %.1f" setup_ss_${stage}_ps $setup_wns $setup_tns]
+  puts $handle [format "%-26s %.1f %.1f" hold_ff_${stage}_ps $hold_wns $hold_tns]
+}
 puts $handle [format "%-26s %d" clock_leaves_used [dict size $used_leaves]]
 dict for {leaf added} $used_leaves { puts $handle [format "  %-24s +%d" $leaf $added] }
 if {[info exists spliced_chain]} {
