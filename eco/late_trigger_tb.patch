@@ -743,7 +743,7 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
  
    localparam int AHB_OKAY  = 0;
    localparam int AHB_ERROR = 1;
-@@ -384,6 +385,19 @@
+@@ -386,6 +387,19 @@
    logic [127:0] trace_events0 [longint];
    logic [127:0] trace_events1 [longint];
  
@@ -763,7 +763,7 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
    // Allocation of media space
    addr_t  descriptor_next;
    addr_t  source_next;
-@@ -538,6 +552,7 @@
+@@ -540,6 +554,7 @@
      end
      frozen       = new();
      frozen.lines = persist.lines;
@@ -771,7 +771,7 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
      model        = new(frozen, log_base, log_size, first_number, first_seq);
      fresh_write.delete();
      live_txn.delete();
-@@ -942,6 +957,8 @@
+@@ -945,6 +960,8 @@
          if (w.rec != null) begin
            sgw_record r;
            r = w.rec;
@@ -780,7 +780,7 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
            r.header_seen     = 1'b1;
            r.header_position = w.position;
            r.log_acked       = 0;
-@@ -956,6 +973,7 @@
+@@ -959,6 +976,7 @@
              live_txn[p] = r.txn.index;
            end
            live_txn[w.position] = r.txn.index;
@@ -788,7 +788,7 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
          end
        end
        WRITE_COMMIT: begin
-@@ -993,6 +1011,7 @@
+@@ -996,6 +1014,7 @@
        WRITE_OLD, WRITE_HEADER: begin
          if (w.rec != null && w.rec.header_seen) begin
            w.rec.log_acked++;
@@ -796,7 +796,7 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
            if (w.rec.log_acked == w.rec.lines + 1) fence_cleared(w.rec);
          end
        end
-@@ -1084,6 +1103,10 @@
+@@ -1087,6 +1106,10 @@
      longint desired;
      longint deadline;
      longint slot;
@@ -807,7 +807,7 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
      deadline = flush_cycle + ACK_BOUND;
      desired  = flush_cycle + longint'(media_rng.range(round_trip_min, round_trip_max));
      if (slow_write(w)) desired = deadline;
-@@ -1256,6 +1279,7 @@
+@@ -1259,6 +1282,7 @@
        cpl_pending = 1'b0;
      end
      if (!s_rst_n && rst_low_edges == 1) begin
@@ -815,7 +815,7 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
        reset_write_edge   = 0;
        reset_quiet_edge   = 0;
        release_flush_edge = 0;
-@@ -1373,6 +1397,7 @@
+@@ -1376,6 +1400,7 @@
        if (writes_by_id.exists(ack_now_id)) acknowledge(writes_by_id[ack_now_id]);
      end
      fold_window();
@@ -823,7 +823,7 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
  
      // ------------------------------------------------------------------------
      // Read requests: acceptance, returns
-@@ -1793,6 +1818,7 @@
+@@ -1798,6 +1823,7 @@
    // ==========================================================================
  
    `include "pinhel_sgw_tests.svh"
@@ -831,8 +831,8 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
  
    initial begin
      bit [63:0] seed_mix;
-@@ -1882,6 +1908,11 @@
-     latency_checks      = 0;
+@@ -1889,6 +1915,11 @@
+     latency_worst       = 0;
      crash_checks        = 0;
      trace_log_on        = 1'b0;
 +    fence_hold          = 1'b0;
@@ -843,7 +843,7 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
      done_count          = 0;
      error_count         = 0;
      watch_line          = '1;
-@@ -1927,8 +1958,13 @@
+@@ -1934,8 +1965,13 @@
        "reset_clk":  test_reset_clk();
        "reset_hclk": test_reset_hclk();
        "reset_min":  test_reset_min();
@@ -861,7 +861,7 @@ diff -ruN a/tb/pinhel_sgw_tb.sv b/tb/pinhel_sgw_tb.sv
 diff -ruN a/tb/pinhel_sgw_tests.svh b/tb/pinhel_sgw_tests.svh
 --- a/tb/pinhel_sgw_tests.svh
 +++ b/tb/pinhel_sgw_tests.svh
-@@ -1308,7 +1308,7 @@
+@@ -1360,7 +1360,7 @@
      reg_expect(REG_DONE_COUNT, 32'hFFFF_FFFF, 32'h0,             "DONE_COUNT after a write");
  
      // Unmapped addresses read 0 and ignore writes

@@ -169,6 +169,21 @@ patch = "tests/cases/o5_fence_four_cycles_late.patch"
 fails = "bench:run/test=latency"
 
 [[fault]]
+name  = "o5_fence_one_cycle_late"
+patch = "tests/cases/o5_fence_one_cycle_late.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name  = "s4_commit_line_freed_early"
+patch = "tests/cases/s4_commit_line_freed_early.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+name  = "b2_write_tags_56"
+patch = "tests/cases/b2_write_tags_56.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
 name  = "l1_ack_of_idle_tag_taken"
 patch = "tests/cases/l1_ack_of_idle_tag_taken.patch"
 fails = "bench:run/test=reset_clk"

@@ -251,6 +251,7 @@ module pinhel_sgw_tb;
   bit     no_links;
   int     noise_mask;
   bit     show_descriptors;
+  bit     size_study;
 
   sgw_rng rng;
   sgw_rng media_rng;
@@ -375,6 +376,7 @@ module pinhel_sgw_tb;
   longint busy_end_cycle;
   longint last_log_accept;
   int     latency_checks;
+  int     latency_worst;
   sgw_record latency_rec [$];
   longint    latency_deadline [$];
   int     crash_checks;
@@ -896,6 +898,7 @@ module pinhel_sgw_tb;
     first_write_of(r.txn, cycle);
     foreach (latency_rec[k]) begin
       if (latency_rec[k] == r) begin
+        if (cycle - r.fence_clear_cycle > latency_worst) latency_worst = int'(cycle - r.fence_clear_cycle);
         latency_rec.delete(k);
         latency_deadline.delete(k);
         break;
@@ -1433,14 +1436,16 @@ module pinhel_sgw_tb;
     // ------------------------------------------------------------------------
     // Latency rule, progress and crash checks
     // ------------------------------------------------------------------------
-    foreach (latency_deadline[k]) begin
-      ack_to_write: assert (latency_deadline[k] >= cycle)
+    // The deadline is the last cycle in which the write may be presented.
+    // This edge's write was matched above, so a record still listed in its
+    // deadline cycle has already missed it.
+    for (int k = latency_deadline.size() - 1; k >= 0; k--) begin
+      ack_to_write: assert (cycle < latency_deadline[k])
         else fail($sformatf("section 7: record %0d has no data write within 6 cycles of the acknowledge at cycle %0d",
                             latency_rec[k].seq, latency_rec[k].fence_clear_cycle));
-      if (latency_deadline[k] < cycle) begin
+      if (cycle >= latency_deadline[k]) begin
         latency_rec.delete(k);
         latency_deadline.delete(k);
-        break;
       end
     end
     if (cycle > cycle_limit) begin
@@ -1803,6 +1808,7 @@ module pinhel_sgw_tb;
     plain_descriptors = $test$plusargs("plain_descriptors");
     no_links = $test$plusargs("no_links");
     show_descriptors = $test$plusargs("show_descriptors");
+    size_study = $test$plusargs("size_study");
     if (!$value$plusargs("noise_mask=%d", noise_mask)) noise_mask = 127;
     seed_mix = mix64(64'(seed));
     foreach (test_name[i]) seed_mix = mix64(seed_mix ^ 64'(test_name[i]));
@@ -1880,6 +1886,7 @@ module pinhel_sgw_tb;
     busy_end_cycle      = -1;
     last_log_accept     = -1;
     latency_checks      = 0;
+    latency_worst       = 0;
     crash_checks        = 0;
     trace_log_on        = 1'b0;
     done_count          = 0;

@@ -40,6 +40,14 @@
     busy_end_count   = writes_total + total_writes * 4 / 5;
     start            = cycle;
     check_begin("B2_tag_hold_ack_bound");
+
+    // Sizing rule of the specification, section 3.4. A study of another
+    // size (tests/tag_sizes.sh) passes +size_study and is not judged here.
+    if (write_tags < 64 || write_tags > 96) begin
+      if (size_study) $display("size study: WRITE_TAGS %0d, outside 64 to 96", write_tags);
+      else fail($sformatf("B2: WRITE_TAGS %0d, outside the 64 to 96 of the sizing rule", write_tags));
+    end
+
     foreach (chains[m]) issue(chains[m], next_command_id());
     wait_quiet(100000);
     check_final();
@@ -457,6 +465,8 @@
     addr_t           dsts [$];
     int unsigned     lens [$];
     int              crashes;
+    string           wrap_detail;
+    sgw_txn          slow;
 
     check_begin("S4_log_reuse_commit");
     program_log(LOG_BASE_RESET + 64'h4000, 24);
@@ -487,8 +497,50 @@
     check_log_pointers();
     if (reuse_cycle < 0) fail("S4: the log never wrapped over T's commit record");
     if (reuse_cycle >= 0 && !reuse_safe) fail("S4: T's commit record overwritten before a later commit record was acknowledged");
-    check_end($sformatf("T's commit record at position %0d rewritten at cycle %0d, %0d crash checks", reuse_position,
-                        reuse_cycle, crash_checks - crashes));
+    wrap_detail = $sformatf("T's commit record at position %0d rewritten at cycle %0d", reuse_position, reuse_cycle);
+
+    // Full log
+    // T leaves only its commit record in 24 lines. U1 to U3 (3, 6 and 8 lines)
+    // then leave 6 free, and the first record of V needs 7. It must wait for
+    // the commit of U1, which the media model acknowledges at ACK_BOUND. Space
+    // counted one line high lets V's header take T's commit record instead.
+    program_log(LOG_BASE_RESET + 64'h6000, 24);
+    set_traffic(100, 100, 100, 1, 8, 4, 8);
+    c     = new_chain();
+    first = c.position;
+    dsts  = '{new_destination(64, 0) + 64'd8};
+    lens  = '{40};
+    c.transaction(new_source(40, 3), 16'h5420, dsts, lens, 1'b1);
+    issue(first, next_command_id());
+    wait_quiet(20000);
+    reuse_position = last_commit_position;
+    reuse_cycle    = -1;
+
+    c     = new_chain();
+    first = c.position;
+    dsts  = '{new_destination(64, 0)};
+    lens  = '{64};
+    c.transaction(new_source(64, 0), 16'h5421, dsts, lens, 1'b0);
+    dsts  = '{new_destination(256, 0)};
+    lens  = '{256};
+    c.transaction(new_source(256, 0), 16'h5422, dsts, lens, 1'b0);
+    dsts  = '{new_destination(384, 0)};
+    lens  = '{384};
+    c.transaction(new_source(384, 0), 16'h5423, dsts, lens, 1'b0);
+    dsts  = '{new_destination(384, 0), new_destination(64, 0)};
+    lens  = '{384, 64};
+    c.transaction(new_source(448, 0), 16'h5424, dsts, lens, 1'b1);
+    issue(first, next_command_id());
+    slow = model.txns[model.txns.size() - 4];
+    slow_kinds[slow.number] = 5'((1 << WRITE_HEADER) | (1 << WRITE_DATA) | (1 << WRITE_COMMIT));
+    wait_quiet(20000);
+    slow_kinds.delete();
+    check_final();
+    check_log_pointers();
+    if (reuse_cycle < 0) fail("S4: V never reached the line of T's commit record");
+    if (reuse_cycle >= 0 && !reuse_safe) fail("S4: V took the line of T's commit record before U1's commit was acknowledged");
+    check_end($sformatf("%s, and in a full log at cycle %0d, after U1's commit at cycle %0d, %0d crash checks",
+                        wrap_detail, reuse_cycle, slow.commit_acked_cycle, crash_checks - crashes));
     reuse_position = -1;
     crash_every    = 0;
     crash_subset   = 1'b0;
@@ -684,8 +736,8 @@
     if (latency_checks < model.records.size() / 2) begin
       fail($sformatf("latency rule applied to only %0d of %0d records", latency_checks, model.records.size()));
     end
-    check_end($sformatf("rule asserted on %0d of %0d records, round trips 4 to 60 cycles", latency_checks,
-                        model.records.size()));
+    check_end($sformatf("rule asserted on %0d of %0d records, worst %0d cycles, round trips 4 to 60 cycles",
+                        latency_checks, model.records.size(), latency_worst));
   endtask
 
   // ==========================================================================

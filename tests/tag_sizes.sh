@@ -32,7 +32,7 @@ for size in "${sizes[@]}"; do
   bench=$(tb/build_bench.sh "$work" "$work/rtl")
   for test in tags workload; do
     log=$work/$test.log
-    if ! timeout 300 "$bench" +test=$test +period_ns=0.941 > "$log" 2>&1; then
+    if ! timeout 300 "$bench" +test=$test +size_study +period_ns=0.941 > "$log" 2>&1; then
       echo "tag_sizes: WRITE_TAGS $size, test $test: simulator exited with an error" >&2
       status=1
     fi
