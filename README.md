@@ -7,63 +7,67 @@ source buffer into byte-unaligned destination segments, and commits each transac
 its data is persistent. It is one flat block in ASAP7 with 21 SRAMs, clocked at 941 ps
 (1.0625 GHz) at SS, 0.63 V, 100 C.
 
-![Routed layout of run R06](runs/r06_routed.png)
+![Routed layout of run R11](runs/r11_routed.png)
 
-The design is **not signed off**. The picture is the routed design of run R06 (RTL of
-commit 4cf0795, flow of commit 2ad5672): SRAMs in blue, standard-cell rows in grey,
-signal pins in red. The RTL was frozen at commit b2af2da; the changes after the freeze,
-each with its reason, and the outline are in the specification (section 15).
+The design is **not signed off**, and neither is its late change. The picture is the routed
+design of run R11 (RTL of commit 4cf0795, flow of commit 560b925): SRAMs in blue,
+standard-cell rows in grey, signal pins in red. The RTL was frozen at commit b2af2da; the
+changes after the freeze, each with its reason, and the outline are in the specification
+(section 15).
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs are listed in `runs/runs.rst`; R06 is the
-first pass through every stage, from an empty build folder in a new checkout.
+Each figure names the run that gave it; runs are listed in `runs/runs.rst`. R11 is the
+second pass through every stage, from an empty build folder. Its ECO stage did not finish,
+so its sign-off figures are those of the detailed route without the ECO's last repair
+(`runs/r11_second_pass.rst`, signed off with `-D flow_build=build/r11dr`), not of what
+`make signoff` builds. The late change (`pinhel_sgw_eco`) has no routed database yet.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Setup at SS, placed, before repair | WNS >= -47 ps | +56.7 ps, TNS 0 | R06 |
-| Setup at SS, routed and extracted | WNS >= 0 | -81.7 ps on 4 endpoints at sign-off (func, SS); the ECO stage changes nothing | R06 |
-| Hold, routed and extracted | >= 0 | -4.1 ps on 6 endpoints at sign-off (FF, both modes) | R06 |
-| Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; rtl, routing, drc, lvs, slack, clocks and electrical fail (`runs/r06_signoff.txt`) | R06 |
-| Detailed routing | no DRC marker | 0 markers, 0 antenna violations, signals on M1 to M7 | R06 |
-| Routing, DRC and LVS at sign-off | pass | pass on the R06 detailed route saved before extraction (`runs/r07_router_patches.rst`); the R06 final database, saved after extraction, failed all three | R07 |
-| Global routing | no overflow | 0, 28.7% of resources | R06 |
-| Cells after synthesis (planned about 50,000) | limits allow 1.5 x 100,000 | 81,000 at WRITE_TAGS 64; 101,274 after global routing | R06 |
-| Outline | 46%, 2:1, fixed at the freeze | die 283.50 x 141.75 um, 46.3% at the first synthesis, 51.7% routed | R06 |
-| SLVT share of cells | <= 32% | 6.08% (own check on the final database) | R06 |
-| Scan chains | 24, <= 1,000 flops each | 22 on clk, 2 on hclk, 43 to 756 flops, 16,697 flops | R06 |
-| Write-port busy, workload run | >= 90% | 95.0% | bench of 89c4e48 |
-| Acknowledge to write | <= 6 cycles | assertion passes on 15 of 16 records of the latency run | bench of 89c4e48 |
-| Bench, mutants, coverage | pass | 12 runs pass; 29 of 30 and 19 of 20 mutants caught; lines 99.5%, branches 99.0% | sign-off runs of 4cf0795 and 89c4e48 |
-| Own checks | pass | all nine pass on the database of the ECO trial with threshold swaps (`runs/r06_own_checks.txt`); not rerun on the final database | R06 |
+| Level | Target | Limit | Measured | Run |
+| --- | --- | --- | --- | --- |
+| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF_R11_VERDICT | R11 |
+| frozen | Setup, routed and extracted, every mode and corner | WNS >= 0 | +9.2 ps at SS (func), TNS 0 | R11 |
+| frozen | Hold, routed and extracted | >= 0 | -28.8 ps at SS on 2 scan-input paths, -16.6 ps at FF on 23 endpoints | R11 |
+| frozen | Slew and capacitance | Liberty and SDC | slew over on one net of nine loads (0.67 ns at SS); capacitance within | R11 |
+| frozen | Clocks: port skew and clock-pin slew | 47.1 ps, 60 ps at TT | port skew 75.6 ps at SS (201 of 1,391 port registers over), clock-pin slew 109 ps at 7 pins at TT | R11 |
+| frozen | Register match to the RTL | every register | 16 of 17,107 next states unmatched (write-port l5_data behind 16 s4_synth bits without a partner) | R11 |
+| frozen | Routing, DRC, LVS | pass | pass (antenna: N/A, the kit has no antenna rules) | R11 |
+| frozen | Equivalence, gate simulation, bench, mutants, coverage | pass | pass: 12 runs, 29 of 30 and 19 of 20 mutants caught | R11 |
+| frozen | Detailed routing | no marker | 0 markers after 7 passes, 86 min on 12 threads, 39.2 GB | R11 |
+| frozen | Global routing | no overflow | 0 after 10 iterations, 29% of resources | R11 |
+| frozen | Outline | die 283.50 x 141.75 um | as specified | R11 |
+| frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 81,092 | R11 |
+| frozen | Own checks on the routed database | pass | all ten pass: scan shift and chains (24 chains, 16,693 flops), four-state RTL and final, SLVT 5.58%, clock gating, utilization, clock tree at SS and FF, latency, port delays | R11 |
+| frozen | Write-port busy, workload run | >= 90% | 95% | sign-off bench of b8010d4 |
+| late change | Bench on the patched RTL, with its directed tests | pass | 16 of 16 bench items pass | bench of b8010d4 |
+| late change | Frozen cells in place | >= 95% | 99.10% (up to legalization on the R11 route; 1,840 cells changed, setup at SS +9.2 ps, hold at FF -14.1 ps on placement estimates) | R11 |
+| late change | Trigger-to-capture growth | <= 2 cycles | 0 (3 cycles from the pins in both, RTL bench; the specification counts 1 cycle over the match trigger from the internal decision) | RTL of b8010d4 |
+| late change | Full sign-off | SIGNOFF PASS | not run: no routed ECO database | -- |
 
 ## Status
 
-Closed: the specification with the review table (every finding of both reviews covered by
-a named bench check), the Murphi models of the ordering rules and of the staging pool, the
-reference model, the full RTL with all 21 SRAMs and clock gates on every wide register
-bank, the testbench with its runs, mutants and coverage, and one pass through every stage
-to a GDS with no routing marker (R06). The routing, DRC and LVS misses of R06 are closed:
-they came from a database saved after extraction, and the same detailed route saved before
-it passes all three (R07, flow of af908eb).
+Closed: the specification with the review table, the Murphi models of the ordering rules
+and of the staging pool, the reference model, the full RTL with all 21 SRAMs and clock
+gates on every wide register bank, the testbench with its runs, mutants and coverage, and
+two passes through every stage to a GDS with no routing marker. In R11, setup, routing, DRC,
+LVS, equivalence, gate simulation, crossings, power and IR pass at sign-off.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- routed timing of R06 (setup -81.7 ps, hold -4.1 ps), slew and capacitance on a few nets,
-  clock port skew and clock-pin slew. The ECO stage now repairs the routed database
-  (`flow/9_eco.tcl`). On the R06 database (R09) it added 20 buffers, 18 resizes and 108
-  hold buffers; its detailed route sweeps the whole block once (2,072 markers after the
-  first pass) and stopped twice on scan-enable pins without an access point (DRT-1231),
-  which the stage clears and retries. The run did not finish in the session.
-- the register match of the CRC pipeline behind `s1_op`: synthesis now keeps state
-  encodings (R08); no routed database of that synthesis exists yet.
-- run R08 (new track adjustments and margins) stopped in global routing, where the
-  legalizer moved every cell after the first repair round and the reroute did not end; the
-  repair rounds now legalize only new and resized cells (not yet run).
-- the late change (`pinhel_sgw_eco`): specified, with its RTL and model change as a patch in
-  `eco/` and an ECO stage that copies the changed registers' cones into the routed database
-  (tried on R06 up to legalization, 99.08% of cells in place). Its timing repair, reroute,
-  hand-off views and sign-off are not done.
+- the ECO stage's reroute (`flow/9_eco.tcl`). On R11 it repaired the extracted route with
+  one buffer and 48 hold buffers, but its detailed route in a new session sweeps the whole
+  block and twice stopped at the start of its third pass on a pin without an access point
+  (DRT-1231), each time at an unchanged flop on a rerouted net. Clearing the named net and
+  starting again does not converge. Hold on two scan inputs, the write port's l5_data
+  registers and the one slew net wait on it.
+- the register match of 16 write-port bits behind registers that synthesis left without a
+  partner (not traced).
+- clock port skew and clock-pin slew: the tree spreads the registers' arrivals from 180 to
+  442 ps, gated banks early and free registers late, and no group balancing was built.
+- the late change: specified, with its RTL, model and bench change as patches in `eco/`, an
+  ECO stage that copies the changed registers' cones into the routed database, places each
+  new cell beside what it connects to and repairs timing on the change only. It has been run
+  up to legalization (`LATE_ECO_ROUTE=0`); its reroute, final views and sign-off are not done.
 - release 1.0 has not been made: neither level is signed off.
 
 ## Tools
@@ -81,13 +85,14 @@ model` needs rumur from Debian's packages.
 | `make bench` | the testbench runs through the sign-off command |
 | `make model` | the Murphi model check of the ordering rules (outside CI) |
 | `make place` | synthesis to detailed placement, one checkpoint a stage, in `build/flow` |
-| `make signoff` | every stage whose inputs changed (every stage from a clean checkout) to the GDS and hand-off views, then the full sign-off run, which records its figures in `runs/signoff.csv`, and the project's own checks |
+| `make signoff` | every stage whose inputs changed (every stage from a clean checkout) to the GDS and hand-off views, the full sign-off run with its own checks, then the late change on the routed database with its sign-off run and its two checks; each sign-off run records its figures in `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, netlist, SPEF, mode SDCs and Liberty at SS, TT and FF of a final database (`FLOW_BUILD`) |
 | `make handoff-reports` | setup and hold of both modes at SS and FF, and the static IR drop, of a final database |
 | `make eco-rtl` | the late change's patched copy of the RTL, model and bench in `build/eco/src` |
 | `make late-eco` | the late change on the frozen routed database, in `build/eco` (up to legalization with `LATE_ECO_ROUTE=0`) |
+| `make late-check-placement`, `make check-trigger-latency` | the late change's two targets: frozen cells and macros in place, and trigger-to-capture growth |
 | `make picture` | the layout picture of a flow database |
-| `make own-checks` | the project's own checks: scan shift, chains, four-state, SLVT share, clock gating, utilization, clock tree, latency |
+| `make own-checks` | the project's own checks on a final database (`CHECKS_ODB`): scan shift, chains, four-state, SLVT share, clock gating, utilization, clock tree, latency, port delays |
 
 ## Contents
 
