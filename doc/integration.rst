@@ -156,8 +156,8 @@ workload, so it is an estimate, because the SRAM power comes from their typical 
    ======= ============ ============ ============ ===================================
    Net     SS           TT           FF           Current at the workload
    ======= ============ ============ ============ ===================================
-   VDD     0.63 V       0.70 V       0.77 V       *to be filled from the final sign-off
-                                                  power report (estimate)*
+   VDD     0.63 V       0.70 V       0.77 V       317 mA at TT (estimate, 222 mW of
+                                                  which 184 mW in the SRAMs, run R11)
    ======= ============ ============ ============ ===================================
 
 The block is signed off at 3% static drop per rail, measured from its M9 straps. The drop of
@@ -280,6 +280,17 @@ before it repeats the write.
 10 Open items
 =============
 
-The items that remain open at hand-off are listed below.
+The block is not signed off. The views of run R11 are those of its detailed route before
+the ECO stage's last repair, and the following items remain open at hand-off.
 
-- *to be filled at hand-off*
+- Hold at the scan inputs. ``scan_in[13]`` and ``scan_in[12]`` miss hold by up to 28.8 ps
+  at SS, because their budget counts from the mean clock arrival and their flops are
+  clocked about 64 ps after it. Chip integration must give these inputs at least 30 ps of
+  extra hold delay until the block is repaired.
+- Hold at FF on 23 endpoints (worst -16.6 ps), and one net of nine loads at 0.67 ns slew
+  at SS, both mended by the ECO stage, whose reroute has not finished.
+- Port skew. The clock arrives at the port registers up to 75.6 ps from their mean at
+  SS, against 47.1 ps, so the port budgets of section 3 hold only to within that spread.
+- Clock-pin slew of 109 ps at seven pins at TT, against 60 ps.
+- The late change has no routed database, so none of its views exist.
+- Power, current and static drop rest on the typical-only SRAM models and are estimates.
