@@ -25,7 +25,7 @@ so its sign-off figures are those of the detailed route without the ECO's last r
 
 | Level | Target | Limit | Measured | Run |
 | --- | --- | --- | --- | --- |
-| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF_R11_VERDICT | R11 |
+| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack (hold), clocks and electrical fail, rtl open (`runs/r11_signoff.txt`) | R11 |
 | frozen | Setup, routed and extracted, every mode and corner | WNS >= 0 | +9.2 ps at SS (func), TNS 0 | R11 |
 | frozen | Hold, routed and extracted | >= 0 | -28.8 ps at SS on 2 scan-input paths, -16.6 ps at FF on 23 endpoints | R11 |
 | frozen | Slew and capacitance | Liberty and SDC | slew over on one net of nine loads (0.67 ns at SS); capacitance within | R11 |
