@@ -23,24 +23,24 @@ so its sign-off figures are those of the detailed route without the ECO's last r
 (`runs/r11_second_pass.rst`, signed off with `-D flow_build=build/r11dr`), not of what
 `make signoff` builds. The late change (`pinhel_sgw_eco`) has no routed database yet.
 
-| Level | Target | Limit | Measured | Run |
+| Level | Target | Limit | Measured | Run (commit) |
 | --- | --- | --- | --- | --- |
-| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack (hold), clocks and electrical fail, rtl open (`runs/r11_signoff.txt`) | R11 |
-| frozen | Setup, routed and extracted, every mode and corner | WNS >= 0 | +9.2 ps at SS (func), TNS 0 | R11 |
-| frozen | Hold, routed and extracted | >= 0 | -28.8 ps at SS on 2 scan-input paths, -16.6 ps at FF on 23 endpoints | R11 |
-| frozen | Slew and capacitance | Liberty and SDC | slew over on one net of nine loads (0.67 ns at SS); capacitance within | R11 |
-| frozen | Clocks: port skew and clock-pin slew | 47.1 ps, 60 ps at TT | port skew 75.6 ps at SS (201 of 1,391 port registers over), clock-pin slew 109 ps at 7 pins at TT | R11 |
-| frozen | Register match to the RTL | every register | 16 of 17,107 next states unmatched (write-port l5_data behind 16 s4_synth bits without a partner) | R11 |
-| frozen | Routing, DRC, LVS | pass | pass (antenna: N/A, the kit has no antenna rules) | R11 |
-| frozen | Equivalence, gate simulation, bench, mutants, coverage | pass | pass: 12 runs, 29 of 30 and 19 of 20 mutants caught | R11 |
-| frozen | Detailed routing | no marker | 0 markers after 7 passes, 86 min on 12 threads, 39.2 GB | R11 |
-| frozen | Global routing | no overflow | 0 after 10 iterations, 29% of resources | R11 |
-| frozen | Outline | die 283.50 x 141.75 um | as specified | R11 |
-| frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 81,092 | R11 |
-| frozen | Own checks on the routed database | pass | all ten pass: scan shift and chains (24 chains, 16,693 flops), four-state RTL and final, SLVT 5.58%, clock gating, utilization, clock tree at SS and FF, latency, port delays | R11 |
+| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack (hold), clocks and electrical fail, rtl open (`runs/r11_signoff.txt`) | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Setup, routed and extracted, every mode and corner | WNS >= 0 | +9.2 ps at SS (func), TNS 0 | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Hold, routed and extracted | >= 0 | -28.8 ps at SS on 2 scan-input paths, -16.6 ps at FF on 23 endpoints | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Slew and capacitance | Liberty and SDC | slew over on one net of nine loads (0.67 ns at SS); capacitance within | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Clocks: port skew and clock-pin slew | 47.1 ps, 60 ps at TT | port skew 75.6 ps at SS (201 of 1,391 port registers over), clock-pin slew 109 ps at 7 pins at TT | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Register match to the RTL | every register | 16 of 17,107 next states unmatched (write-port l5_data behind 16 s4_synth bits without a partner) | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Routing, DRC, LVS | pass | pass (antenna: N/A, the kit has no antenna rules) | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Equivalence, gate simulation, bench, mutants, coverage | pass | pass: 12 runs, 29 of 30 and 19 of 20 mutants caught | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Detailed routing | no marker | 0 markers after 7 passes, 86 min on 12 threads, 39.2 GB | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Global routing | no overflow | 0 after 10 iterations, 29% of resources | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Outline | die 283.50 x 141.75 um | as specified | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 81,092 | R11 (RTL 4cf0795, flow 560b925) |
+| frozen | Own checks on the routed database | pass | all ten pass: scan shift and chains (24 chains, 16,693 flops), four-state RTL and final, SLVT 5.58%, clock gating, utilization, clock tree at SS and FF, latency, port delays | R11 (RTL 4cf0795, flow 560b925) |
 | frozen | Write-port busy, workload run | >= 90% | 95% | sign-off bench of b8010d4 |
 | late change | Bench on the patched RTL, with its directed tests | pass | 16 of 16 bench items pass | bench of b8010d4 |
-| late change | Frozen cells in place | >= 95% | 99.10% (up to legalization on the R11 route; 1,840 cells changed, setup at SS +9.2 ps, hold at FF -14.1 ps on placement estimates) | R11 |
+| late change | Frozen cells in place | >= 95% | 99.10% (up to legalization on the R11 route; 1,840 cells changed, setup at SS +9.2 ps, hold at FF -14.1 ps on placement estimates) | R11 (RTL 4cf0795, flow 560b925) |
 | late change | Trigger-to-capture growth | <= 2 cycles | 0 (3 cycles from the pins in both, RTL bench; the specification counts 1 cycle over the match trigger from the internal decision) | RTL of b8010d4 |
 | late change | Full sign-off | SIGNOFF PASS | not run: no routed ECO database | -- |
 
