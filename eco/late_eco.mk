@@ -51,9 +51,9 @@ late-changes: late-frozen late-synth
 late-eco: late-changes
 	FLOW_BUILD=$(ECO_BUILD) ECO_FROZEN=$(ECO_FROZEN) LATE_ECO_ROUTE=$(LATE_ECO_ROUTE) \
 	  $(FLOW_RUN) $(LATE_STAGE) $(ECO_BUILD)/$(LATE_STAGE).odb \
-	  eco/late_eco.tcl flow/eco_route.tcl flow/extract.tcl $(FLOW_COMMON) $(call flow_settings,8) $(FLOW_SDC) \
+	  eco/late_eco.tcl flow/eco_route.tcl flow/extract.tcl $(FLOW_COMMON) $(call flow_settings,9) $(FLOW_SDC) \
 	  $(ECO_FROZEN)/9_eco.odb $(ECO_FROZEN)/9_eco.spef $(ECO_BUILD)/late_changes.hash -- \
-	  $(OPENROAD) eco/late_eco.tcl
+	  taskset -c $(DRT_CPUS) openroad -no_init -exit eco/late_eco.tcl
 
 # The flow's final stage and GDS recipe on the ECO build. Their prerequisites
 # in flow.mk are marked done (-o), so no frozen stage runs for the ECO build.

@@ -24,6 +24,16 @@ set block [ord::get_db_block]
 # session keeps the router's patches.
 extract_saved $build_dir/9_detail_route.odb $build_dir/9_eco_before.spef
 read_corner_spef $build_dir/9_eco_before.spef
+
+# The port budgets count from the mean clock arrival, which the SDC takes
+# when it is read. Read before the SPEF, it took the arrivals without wires,
+# and hold at the scan inputs read 22 ps better than at sign-off. The SDC is
+# read again on the extracted tree, then the SPEF, which set_load needs.
+read_constraints $sdc_flow
+set_propagated_clock [all_clocks]
+read_corner_spef $build_dir/9_eco_before.spef
+puts [format "9_eco  mean clock arrival at ss: clk %.1f ps  hclk %.1f ps" \
+  [mean_clock_arrival clk ss] [mean_clock_arrival hclk ss]]
 report_stage_timing 9_eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_eco_before_electrical.txt
 
@@ -31,8 +41,19 @@ proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-set violated [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [electrical_violations] > 0}]
-puts "9_eco  before: electrical violations [electrical_violations]"
+proc slow_clock_pins {limit_ps} {
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit_ps} { incr count }
+  }
+  return $count
+}
+
+set violated [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin
+  || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin
+  || [electrical_violations] > 0 || [slow_clock_pins $eco_clock_slew] > 0}]
+puts "9_eco  before: electrical violations [electrical_violations]  slow clock pins [slow_clock_pins $eco_clock_slew]"
 
 # ============================================================================
 # Repair
@@ -43,6 +64,7 @@ if {$violated} {
   global_route -start_incremental
 
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  buffer_slow_clock_pins eco $eco_clock_buffer $eco_clock_slew
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
@@ -69,5 +91,5 @@ if {$violated} {
 read_corner_spef $build_dir/9_eco.spef
 report_stage_timing 9_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_eco_electrical.txt
-puts "9_eco  after: electrical violations [electrical_violations]"
+puts "9_eco  after: electrical violations [electrical_violations]  slow clock pins [slow_clock_pins $eco_clock_slew]"
 report_vt_mix $report_dir/9_eco_cells.txt

@@ -56,6 +56,31 @@ proc buffer_hold_endpoints {stage buffer rounds setup_margin_ps} {
   return $count
 }
 
+# A leaf net of the tree can join sinks far apart, and after routing its far
+# pins see a slow edge (121 ps at SS on one pin, against the tree's 50 ps).
+# Each such sink gets a clock buffer halfway along from the leaf driver, which
+# splits the wire's delay in two.
+proc buffer_slow_clock_pins {stage buffer limit_ps} {
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ps} continue
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found sink_x sink_y
+    lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found driver_x driver_y
+    set x [ord::dbu_to_microns [expr {($sink_x + $driver_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($sink_y + $driver_y) / 2}]]
+    puts [format "%s  clock pin %s at %.1f ps, buffer at %.1f %.1f" $stage [get_full_name $pin] $slew $x $y]
+    insert_buffer -buffer_cell $buffer -net $net -load_pins $pin -location [list $x $y] \
+      -buffer_name ${stage}_clock_$count -net_name ${stage}_clock_net_$count
+    incr count
+  }
+  puts "$stage  clock buffers at slow clock pins $count"
+  return $count
+}
+
 # Unchanged cells are locked while the legalizer runs, so that only new and
 # resized cells move.
 proc eco_legalize {before stage} {
@@ -73,54 +98,48 @@ proc eco_legalize {before stage} {
   check_placement -verbose -report_file_name $report_dir/${stage}_placement.rpt
 }
 
-# Every net of a cell that was added, moved or resized loses its wires, so
-# that the router connects it again. The router can stop on a pin without an
-# access point (DRT-1231) next to the change. The error names no pin, so the
-# pins are read from the stage's log; their nets lose their wires too, and the
-# route runs again.
+# A reroute of the changed nets alone, in the routed design, stopped with
+# DRT-1231 on pins that the ECO had not touched, at the start of the router's
+# third pass. The first three passes sweep the whole die in any case, so the
+# ECO removes every signal wire instead and routes the design again from its
+# global routes, which global_route -end_incremental has brought up to date
+# for the changed nets.
 proc eco_reroute {before stage} {
   global report_dir drt_end_iteration drt_threads
   set block [ord::get_db_block]
-  set touched {}
   set changed [changed_insts $before]
+  set touched {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set touched [$net getName] $net
+      dict set touched [$net getName] 1
     }
   }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "$stage  cells added or changed [llength $changed]  nets rerouted [dict size $touched]"
+  puts "$stage  cells added or changed [llength $changed]  nets with changed pins [dict size $touched]"
 
   global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 
-  set_thread_count $drt_threads
-  set route_args [list -droute_end_iter $drt_end_iteration -output_drc $report_dir/${stage}_drc.rpt -verbose 1]
-  set log_file [file readlink /proc/[pid]/fd/1]
-  for {set attempt 1} {[catch { detailed_route {*}$route_args } message]} {incr attempt} {
-    puts "$stage  detailed route attempt $attempt stopped: $message"
-    flush stdout
-    if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![file isfile $log_file]} { error $message }
-    set handle [open $log_file]
-    set names {}
-    foreach {match name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
-      lappend names $name
+  # Every net with two or more pins needs its global route kept
+  set wires 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
     }
-    close $handle
-    set cleared 0
-    foreach name [lsort -unique $names] {
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr cleared }
-    }
-    puts "$stage  nets cleared for pins without access $cleared"
-    if {!$cleared} { error $message }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr wires }
   }
+  if {[llength $unguided]} {
+    error "$stage: [llength $unguided] nets have no global route, first [lindex $unguided 0]"
+  }
+  puts "$stage  signal wires removed $wires"
+
+  set_thread_count $drt_threads
+  set route_args [list -droute_end_iter $drt_end_iteration -output_drc $report_dir/${stage}_drc.rpt \
+    -drc_report_iter_step 10 -verbose 1]
+  detailed_route {*}$route_args
 
   set rounds 0
   while {[check_antennas -report_file $report_dir/${stage}_antennas.txt] && $rounds < 3} {

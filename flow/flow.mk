@@ -15,7 +15,7 @@ OPENROAD    := $(FLOW_PIN) openroad -no_init -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/settings/kit.tcl
 
 # A stage hashes the settings of its own and every earlier stage
-FLOW_STAGES := 1_synth 2_floorplan 3_pdn 4_scan 5_place 7_cts 8_global_route 9_detail_route 10_final
+FLOW_STAGES := 1_synth 2_floorplan 3_pdn 4_scan 5_place 7_cts 8_global_route 9_detail_route 9_eco 10_final
 flow_settings = $(foreach stage,$(wordlist 1,$(1),$(FLOW_STAGES)),flow/settings/$(stage).tcl)
 FLOW_SDC    := constraints/flow.sdc constraints/common.sdc /opt/signoff/sdc.tcl
 FLOW_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_DESIGN)'))['files']))")
@@ -75,12 +75,12 @@ droute: groute
 
 eco: droute
 	$(FLOW_RUN) 9_eco $(FLOW_BUILD)/9_eco.odb \
-	  flow/9_eco.tcl flow/extract.tcl flow/eco_route.tcl $(FLOW_COMMON) $(call flow_settings,8) $(FLOW_SDC) $(FLOW_BUILD)/9_detail_route.hash -- \
-	  $(OPENROAD) flow/9_eco.tcl
+	  flow/9_eco.tcl flow/extract.tcl flow/eco_route.tcl $(FLOW_COMMON) $(call flow_settings,9) $(FLOW_SDC) $(FLOW_BUILD)/9_detail_route.hash -- \
+	  taskset -c $(DRT_CPUS) openroad -no_init -exit flow/9_eco.tcl
 
 final: eco
 	$(FLOW_RUN) 10_final $(FLOW_FINAL) \
-	  flow/10_final.tcl flow/extract.tcl $(FLOW_COMMON) $(call flow_settings,9) $(FLOW_SDC) $(FLOW_BUILD)/9_eco.hash -- \
+	  flow/10_final.tcl flow/extract.tcl $(FLOW_COMMON) $(call flow_settings,10) $(FLOW_SDC) $(FLOW_BUILD)/9_eco.hash -- \
 	  $(OPENROAD) flow/10_final.tcl
 
 # ============================================================================

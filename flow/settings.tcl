@@ -15,6 +15,6 @@ file mkdir $build_dir $report_dir
 # Each stage reads the settings of its own and earlier stages only, so that
 # make reruns a stage when those files change and leaves earlier stages be.
 foreach file {kit 1_synth 2_floorplan 3_pdn 4_scan 5_place 7_cts 8_global_route
-              9_detail_route 10_final} {
+              9_detail_route 9_eco 10_final} {
   source $flow_dir/settings/$file.tcl
 }

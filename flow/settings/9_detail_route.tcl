@@ -1,6 +1,6 @@
 # ============================================================================
 # 9_detail_route.tcl
-# Detailed routing and ECO settings
+# Detailed routing settings
 # ============================================================================
 
 set drt_end_iteration 64
@@ -11,9 +11,3 @@ set drt_threads       12
 
 # Extraction rules of the ECO and final stages
 set rcx_rules         $platform_dir/rcx_patterns.rules
-
-# Margins of the ECO on extracted parasitics, in ps
-set eco_setup_margin  5
-set eco_hold_margin   5
-set eco_slew_margin   10
-set eco_cap_margin    10

@@ -1,0 +1,17 @@
+# ============================================================================
+# 9_eco.tcl
+# ECO settings on the routed database
+# ============================================================================
+
+# Margins of the ECO on extracted parasitics, in ps. The ECO routes the
+# design again, which moved slack by up to 7 ps either way.
+set eco_setup_margin  10
+set eco_hold_margin   10
+set eco_slew_margin   10
+set eco_cap_margin    10
+
+# Clock pins slower than this at SS get a buffer halfway from their leaf
+# driver. Sign-off allows 60 ps at TT, where the same pins are about 10%
+# faster.
+set eco_clock_slew    60
+set eco_clock_buffer  BUFx4_ASAP7_75t_L
