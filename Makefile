@@ -72,8 +72,8 @@ CHECKS_ODB  ?= build/flow/6_final.odb
 export CHECKS_CPUS ?= 12-14
 CHECKS_TCL  := taskset -c $(CHECKS_CPUS) openroad -no_init -no_splash -exit -threads 3
 
-OWN_CHECKS := check-scan-shift check-scan-chains check-x-rtl check-x-final check-vt-share \
-              check-clock-gating check-utilization check-clock-tree check-latency \
+OWN_CHECKS := check-floorplan check-scan-shift check-scan-chains check-x-rtl check-x-final \
+              check-vt-share check-clock-gating check-utilization check-clock-tree check-latency \
               check-port-delays
 
 .PHONY: own-checks $(OWN_CHECKS)

@@ -115,10 +115,15 @@ include flow/handoff.mk
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-early: place
-	signoff run signoff/pinhel_sgw.toml --early $(FLOW_PLACED)
+# CI judges the constraints on the scan-inserted floorplan, which skips the
+# 14 minutes of global placement. Its tap rule then sees the rows only; the
+# whole sign-off judges the placed cells, and the floorplan check runs there.
+FLOW_EARLY := $(FLOW_BUILD)/4_scan.odb
 
-flow-ci: check-floorplan early
+early: scan
+	signoff run signoff/pinhel_sgw.toml --early $(FLOW_EARLY)
+
+flow-ci: early
 
 # ============================================================================
 # Sign-off from a clean build

@@ -19,7 +19,7 @@ fail() {
 # Function and flow side by side
 # ============================================================================
 
-# The function checks and the flow through placement share nothing, so they
+# The function checks and the flow through scan insertion share nothing, so they
 # run at once on separate cores; each keeps its log, which is printed when it
 # fails. Both are waited for, so that one run reports both.
 mkdir -p build/ci
@@ -31,7 +31,7 @@ echo "== lock, design, bench, mutants and coverage (log $function_log)"
     --out build/signoff/ci-bench ) > $function_log 2>&1 &
 function_pid=$!
 
-echo "== flow through placement, floorplan check and early sign-off (log $flow_log)"
+echo "== flow through scan insertion and early sign-off (log $flow_log)"
 ( make flow-ci FLOW_CPUS=0-7 ) > $flow_log 2>&1 &
 flow_pid=$!
 
@@ -43,7 +43,7 @@ if ! wait $function_pid; then
 fi
 if ! wait $flow_pid; then
   tail -n 60 $flow_log
-  echo "CI: flow through placement, floorplan check or early sign-off failed"
+  echo "CI: flow through scan insertion or early sign-off failed"
   status=1
 fi
 [ $status -eq 0 ] || fail "see the logs above"

@@ -81,7 +81,7 @@ model` needs rumur from Debian's packages.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, mutants and coverage through the sign-off command, the flow through placement with its floorplan and scan checks, and `signoff run --early` |
+| `make ci` | the test command: bench, mutants and coverage through the sign-off command, and the flow through scan insertion with `signoff run --early` on its database |
 | `make bench` | the testbench runs through the sign-off command |
 | `make model` | the Murphi model check of the ordering rules (outside CI) |
 | `make place` | synthesis to detailed placement, one checkpoint a stage, in `build/flow` |
