@@ -775,6 +775,12 @@ module pinhel_sgw_tb;
     int        n;
     longint    earliest;
     h = w.data;
+
+    // The line count here is the one the walker handed to the log builder,
+    // whose line counter is proved on the assumption of 1 to 64 lines.
+    record_size: assert (h[119:112] >= 8'd1 && h[119:112] <= 8'd64)
+      else fail($sformatf("record header with %0d lines, outside 1 to 64", h[119:112]));
+
     r = model.record_by_seq(int'(h[63:32]));
     if (r == null) begin
       fail($sformatf("record header with unknown SEQUENCE %0d", h[63:32]));
