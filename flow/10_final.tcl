@@ -5,9 +5,35 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] vt_repair.tcl]
 
 load_checkpoint 9_eco
 set_layer_parasitics
+set_dont_use [get_lib_cells [concat {*}[lmap pattern $synth_dont_use { string cat */$pattern }]]]
+
+# ============================================================================
+# Vt repair on the routed database
+# ============================================================================
+
+# The SDC is read again after the SPEF, so that the port budgets count from
+# the extracted tree's mean arrival.
+extract_saved $build_dir/9_eco.odb $build_dir/10_final_before.spef
+set ::clock_tree_built 1
+foreach step {1 2} {
+  read_constraints $sdc_flow
+  set_propagated_clock [all_clocks]
+  read_corner_spef $build_dir/10_final_before.spef
+}
+report_stage_timing 10_final_before
+
+# A master swap marks its nets for the global router, which crashes unless
+# its incremental mode is open. It is never closed here: closing it reroutes
+# the marked nets and removes their wires.
+global_route -start_incremental
+repair_timing -setup -setup_margin $final_setup_margin -sequence vt_swap -verbose
+slow_hold_paths 5 $final_hold_guard
+if {![design_is_routed]} { error "the Vt repair left nets unrouted" }
+report_stage_timing 10_final_swapped
 
 # ============================================================================
 # Filler and final views
@@ -30,11 +56,9 @@ write_verilog $build_dir/$final_name.v
 # ============================================================================
 
 extract_spef $build_dir/$final_name.spef
-read_corner_spef $build_dir/$final_name.spef
-
-set ::clock_tree_built 1
 read_constraints $sdc_flow
 set_propagated_clock [all_clocks]
+read_corner_spef $build_dir/$final_name.spef
 
 report_stage_timing 10_final
 report_clock_skew -setup -digits 1 > $report_dir/10_final_skew.txt

@@ -7,3 +7,8 @@
 set final_name        6_final
 # One filler set for each Vt, whose implant the filler continues
 set fill_cells        [concat {*}[lmap vt $vt_list { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# Vt repair before filler: setup margin, and the setup slack that a cell must
+# keep to be made slower for hold, in ps
+set final_setup_margin  5
+set final_hold_guard    30
