@@ -30,7 +30,7 @@ report_stage_timing 10_final_before
 # its incremental mode is open. It is never closed here: closing it reroutes
 # the marked nets and removes their wires.
 global_route -start_incremental
-repair_timing -setup -setup_margin $final_setup_margin -sequence vt_swap -verbose
+speed_setup_paths 5 $final_setup_margin $final_setup_guard
 slow_hold_paths 5 $final_hold_guard
 if {![design_is_routed]} { error "the Vt repair left nets unrouted" }
 report_stage_timing 10_final_swapped

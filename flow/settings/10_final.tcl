@@ -8,7 +8,9 @@ set final_name        6_final
 # One filler set for each Vt, whose implant the filler continues
 set fill_cells        [concat {*}[lmap vt $vt_list { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
-# Vt repair before filler: setup margin, and the setup slack that a cell must
-# keep to be made slower for hold, in ps
+# Vt repair before filler, in ps: the setup margin, the hold slack that a
+# cell must keep to be made faster, and the setup slack that it must keep to
+# be made slower
 set final_setup_margin  5
+set final_setup_guard   10
 set final_hold_guard    30
