@@ -280,17 +280,17 @@ before it repeats the write.
 10 Open items
 =============
 
-The block is not signed off. The views of run R11 are those of its detailed route before
-the ECO stage's last repair, and the following items remain open at hand-off.
+The block is not signed off. The views are those of run R12: the R11 route after the ECO
+stage, which routed the design again, and the final stage's Vt repair. The following items
+remain open at hand-off.
 
-- Hold at the scan inputs. ``scan_in[13]`` and ``scan_in[12]`` miss hold by up to 28.8 ps
-  at SS, because their budget counts from the mean clock arrival and their flops are
-  clocked about 64 ps after it. Chip integration must give these inputs at least 30 ps of
-  extra hold delay until the block is repaired.
-- Hold at FF on 23 endpoints (worst -16.6 ps), and one net of nine loads at 0.67 ns slew
-  at SS, both mended by the ECO stage, whose reroute has not finished.
-- Port skew. The clock arrives at the port registers up to 75.6 ps from their mean at
-  SS, against 47.1 ps, so the port budgets of section 3 hold only to within that spread.
-- Clock-pin slew of 109 ps at seven pins at TT, against 60 ps.
+- Hold on one scan hop, ``ahb_hrdata[11]`` to ``ahb_hrdata[12]``, at -3.3 ps in the flow's
+  timing. It is inside the block and needs no action at the chip level, but scan shift at
+  the functional rate is not guaranteed there until it is repaired.
+- One net of nine loads at 0.66 ns slew at SS, against 0.32 ns.
+- Port skew. The clock arrives at the ``logbuf_wr_data`` registers, which sign-off counts
+  among the port registers, up to 75.6 ps after the mean at SS (run R11), against 47.1 ps,
+  so the budgets of section 3 for the ports that feed them hold only to within that spread.
+- Clock-pin slew over 60 ps at TT on a few leaf nets.
 - The late change has no routed database, so none of its views exist.
 - Power, current and static drop rest on the typical-only SRAM models and are estimates.

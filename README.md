@@ -7,68 +7,94 @@ source buffer into byte-unaligned destination segments, and commits each transac
 its data is persistent. It is one flat block in ASAP7 with 21 SRAMs, clocked at 941 ps
 (1.0625 GHz) at SS, 0.63 V, 100 C.
 
-![Routed layout of run R11](runs/r11_routed.png)
+![Routed layout of run R12](runs/r12_routed.png)
 
 The design is **not signed off**, and neither is its late change. The picture is the routed
-design of run R11 (RTL of commit 4cf0795, flow of commit 560b925): SRAMs in blue,
+design of run R12 (RTL of commit 4cf0795; stages up to detailed routing from the flow of
+commit 560b925, the ECO and final stages from commits 0374c05 and 2db97af): SRAMs in blue,
 standard-cell rows in grey, signal pins in red. The RTL was frozen at commit b2af2da; the
 changes after the freeze, each with its reason, and the outline are in the specification
 (section 15).
 
 ## Targets and results
 
-Each figure names the run that gave it; runs are listed in `runs/runs.rst`. R11 is the
-second pass through every stage, from an empty build folder. Its ECO stage did not finish,
-so its sign-off figures are those of the detailed route without the ECO's last repair
-(`runs/r11_second_pass.rst`, signed off with `-D flow_build=build/r11dr`), not of what
-`make signoff` builds. The late change (`pinhel_sgw_eco`) has no routed database yet.
+Each figure names the run that gave it; runs are listed in `runs/runs.rst`. R12 took the
+R11 route through the ECO stage, which now routes the design again, and through the final
+stage with its Vt repair (`runs/r12_eco_reroute.rst`). Its stages were run one by one on
+the R11 build, as `make signoff` runs them, not by `make signoff` from a clean checkout.
+The late change was routed on the R12 database for eight passes and stopped, so it has no
+sign-off.
+
+The table gives each target of both levels against its measured figure.
 
 | Level | Target | Limit | Measured | Run (commit) |
 | --- | --- | --- | --- | --- |
-| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack (hold), clocks and electrical fail, rtl open (`runs/r11_signoff.txt`) | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Setup, routed and extracted, every mode and corner | WNS >= 0 | +9.2 ps at SS (func), TNS 0 | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Hold, routed and extracted | >= 0 | -28.8 ps at SS on 2 scan-input paths, -16.6 ps at FF on 23 endpoints | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Slew and capacitance | Liberty and SDC | slew over on one net of nine loads (0.67 ns at SS); capacitance within | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Clocks: port skew and clock-pin slew | 47.1 ps, 60 ps at TT | port skew 75.6 ps at SS (201 of 1,391 port registers over), clock-pin slew 109 ps at 7 pins at TT | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Register match to the RTL | every register | 16 of 17,107 next states unmatched (write-port l5_data behind 16 s4_synth bits without a partner) | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Routing, DRC, LVS | pass | pass (antenna: N/A, the kit has no antenna rules) | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Equivalence, gate simulation, bench, mutants, coverage | pass | pass: 12 runs, 29 of 30 and 19 of 20 mutants caught | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Detailed routing | no marker | 0 markers after 7 passes, 86 min on 12 threads, 39.2 GB | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Global routing | no overflow | 0 after 10 iterations, 29% of resources | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Outline | die 283.50 x 141.75 um | as specified | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 81,092 | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Own checks on the routed database | pass | all ten pass: scan shift and chains (24 chains, 16,693 flops), four-state RTL and final, SLVT 5.58%, clock gating, utilization, clock tree at SS and FF, latency, port delays | R11 (RTL 4cf0795, flow 560b925) |
-| frozen | Write-port busy, workload run | >= 90% | 95% | sign-off bench of b8010d4 |
-| late change | Bench on the patched RTL, with its directed tests | pass | 16 of 16 bench items pass | bench of b8010d4 |
-| late change | Frozen cells in place | >= 95% | 99.10% (up to legalization on the R11 route; 1,840 cells changed, setup at SS +9.2 ps, hold at FF -14.1 ps on placement estimates) | R11 (RTL 4cf0795, flow 560b925) |
-| late change | Trigger-to-capture growth | <= 2 cycles | 0 (3 cycles from the pins in both, RTL bench; the specification counts 1 cycle over the match trigger from the internal decision) | RTL of b8010d4 |
-| late change | Full sign-off | SIGNOFF PASS | not run: no routed ECO database | -- |
+| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, every miss is on the pending list (slack, clocks, electrical, rtl) (`runs/r12_signoff.txt`); `--release`: SIGNOFF FAIL, 26 pass, rtl, slack, clocks and electrical fail | R12 (flow 2db97af) |
+| frozen | Setup, routed and extracted, every mode and corner | WNS >= 0 | +5.7 ps at SS (func), TNS 0; met in both modes at SS, TT and FF | R12 (flow 2db97af) |
+| frozen | Hold, routed and extracted | >= 0 | -3.3 ps at FF on one scan hop in both modes; met at SS and TT | R12 (flow 2db97af) |
+| frozen | Slew and capacitance | Liberty and SDC | slew over on one net of nine loads (0.66 ns at SS); capacitance within | R12 (flow 2db97af) |
+| frozen | Clocks: port skew and clock-pin slew | 47.1 ps, 60 ps at TT | port skew 75.9 ps at SS (201 of 1,391 port registers over), clock-pin slew 70.0 ps at 9 pins at TT | R12 (flow 2db97af) |
+| frozen | Register match to the RTL | every register | 16 of 17,107 next states unmatched (write-port l5_data behind 16 s4_synth flops that synthesis tied off) | R12 (flow 2db97af) |
+| frozen | Routing, DRC, LVS | pass | pass (antenna: N/A, the kit has no antenna rules) | R12 (flow 2db97af) |
+| frozen | Equivalence, gate simulation, bench, mutants, coverage, faults | pass | pass: 16 bench items, 24 gate-simulation runs, 17 of 17 faults caught | R12 (flow 2db97af) |
+| frozen | Detailed routing of the ECO stage | no marker | 0 markers after 8 passes, 86 min on 12 threads, 42.6 GB | R12 (flow 0374c05) |
+| frozen | Global routing | no overflow | 0 after 10 iterations | R11 (flow 560b925) |
+| frozen | Outline | die 283.50 x 141.75 um | as specified | R12 (flow 2db97af) |
+| frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 81,092 | R11 (flow 560b925) |
+| frozen | Own checks on the final database | pass | all eleven pass: floorplan, scan shift and chains (24 chains, 16,693 flops), four-state RTL and final, SLVT 5.54%, clock gating, utilization, clock tree at SS and FF, latency, port delays (`runs/r12_own_checks.txt`) | R12 (flow 2db97af) |
+| frozen | Write-port busy, workload run | >= 90% | 95% | R12 (flow 2db97af) |
+| late change | Bench on the patched RTL, with its directed tests | pass | 16 of 16 bench items pass (release run of the late change) | R12 (2db97af) |
+| late change | Frozen cells in place | >= 95% | 99.11% up to legalization on the R12 database (1,854 cells changed) | R12 (flow 2db97af) |
+| late change | Trigger-to-capture growth | <= 2 cycles | 0 (3 cycles from the pins in both, RTL bench; `make check-trigger-latency`) | RTL and bench of 2db97af |
+| late change | Detailed routing | no marker | stopped at 541 markers after 8 passes (2 h 5 min) | R12 (flow 2db97af) |
+| late change | Full sign-off | SIGNOFF PASS | not signed off: with no routed database, `signoff run signoff/pinhel_sgw_eco.toml --release` gives SIGNOFF FAIL with 6 checks passed (lock, size, design, bench, coverage, mutants on the patched RTL) and every layout check failed on the missing final database | R12 (2db97af) |
 
 ## Status
 
 Closed: the specification with the review table, the Murphi models of the ordering rules
 and of the staging pool, the reference model, the full RTL with all 21 SRAMs and clock
-gates on every wide register bank, the testbench with its runs, mutants and coverage, and
-two passes through every stage to a GDS with no routing marker. In R11, setup, routing, DRC,
-LVS, equivalence, gate simulation, crossings, power and IR pass at sign-off.
+gates on every wide register bank, the testbench with its runs, mutants and coverage (the
+two surviving mutants are proved equivalent by `make prove-mutants`), two passes through
+every stage to a GDS with no routing marker, and an ECO stage that routes the repaired
+design again to 0 markers. In R12, setup, routing, DRC, LVS, equivalence, gate
+simulation, crossings, power, IR and the faults pass at sign-off, and every own check
+passes on the same database.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- the ECO stage's reroute (`flow/9_eco.tcl`). On R11 it repaired the extracted route with
-  one buffer and 48 hold buffers, but its detailed route in a new session sweeps the whole
-  block and twice stopped at the start of its third pass on a pin without an access point
-  (DRT-1231), each time at an unchanged flop on a rerouted net. Clearing the named net and
-  starting again does not converge. Hold on two scan inputs, the write port's l5_data
-  registers and the one slew net wait on it.
-- the register match of 16 write-port bits behind registers that synthesis left without a
-  partner (not traced).
-- clock port skew and clock-pin slew: the tree spreads the registers' arrivals from 180 to
-  442 ps, gated banks early and free registers late, and no group balancing was built.
+- hold on one scan hop (`ahb_hrdata[11]` to the SI pin of `ahb_hrdata[12]`): -3.3 ps at
+  FF in both modes. The ECO stage gave that flop's clock pin a buffer for its slow edge, and
+  the full reroute moved hold there by 24 ps; the final stage's Vt repair took it from
+  -13.8 ps to -3.3 ps and cannot slow the launching flop further. Making the capture
+  side's new clock buffer faster, which needs no wire change either, is the next step.
+- one slow net of nine loads (0.66 ns at SS against 0.32 ns), driven by a NAND2x1. The
+  ECO's slew repair ran on wire-load estimates, not on the extracted parasitics, so it did
+  not see the net in R11 or R12.
+- clock port skew (75.9 ps at SS against 47.1 ps, 201 of 1,391 port registers, all
+  `logbuf_wr_data` bits and all late) and clock-pin slew (70.0 ps at TT at 9 pins against
+  60 ps). The late registers sit behind nine delay buffers that the tree builder put on the
+  free registers' trunk; a model on the sign-off arrivals brings port skew within the limit
+  with two or three of them removed at the clock-tree stage (`runs/r12_eco_reroute.rst`,
+  section 3). Not yet run.
+- the register match of 16 write-port bits: synthesis (opt_dff) ties off 16
+  `u_write_port.s4_synth` flops that load a constant one, so they have no partner. A
+  synthesis setting that keeps them passed the register match on a netlist taken through
+  scan insertion; it has not been run through the flow, so it is not committed to the
+  flow yet.
 - the late change: specified, with its RTL, model and bench change as patches in `eco/`, an
   ECO stage that copies the changed registers' cones into the routed database, places each
-  new cell beside what it connects to and repairs timing on the change only. It has been run
-  up to legalization (`LATE_ECO_ROUTE=0`); its reroute, final views and sign-off are not done.
-- release 1.0 has not been made: neither level is signed off.
+  new cell beside what it connects to, repairs timing on the change only and routes the
+  design again. On the R12 database it kept 99.11% of the frozen cells in place; its route
+  went from 41,358 markers to 541 in eight passes and was stopped for time, so it has no
+  final database, views or sign-off.
+
+## Release 1.0
+
+Release 1.0 has not been made. Its release runs were made on R12:
+`signoff run signoff/pinhel_sgw.toml --release` gives SIGNOFF FAIL (26 checks pass; rtl,
+slack, clocks and electrical fail, each on the pending list), and
+`signoff run signoff/pinhel_sgw_eco.toml --release` gives SIGNOFF FAIL (no routed
+database of the late change). A release needs both levels signed off.
 
 ## Tools
 
@@ -89,10 +115,11 @@ model` needs rumur from Debian's packages.
 | `make handoff` | GDS, LEF, netlist, SPEF, mode SDCs and Liberty at SS, TT and FF of a final database (`FLOW_BUILD`) |
 | `make handoff-reports` | setup and hold of both modes at SS and FF, and the static IR drop, of a final database |
 | `make eco-rtl` | the late change's patched copy of the RTL, model and bench in `build/eco/src` |
-| `make late-eco` | the late change on the frozen routed database, in `build/eco` (up to legalization with `LATE_ECO_ROUTE=0`) |
+| `make late-eco` | the late change on the frozen routed database, in `build/eco`, rerouted like the ECO stage (up to legalization with `LATE_ECO_ROUTE=0`) |
 | `make late-check-placement`, `make check-trigger-latency` | the late change's two targets: frozen cells and macros in place, and trigger-to-capture growth |
 | `make picture` | the layout picture of a flow database |
-| `make own-checks` | the project's own checks on a final database (`CHECKS_ODB`): scan shift, chains, four-state, SLVT share, clock gating, utilization, clock tree, latency, port delays |
+| `make own-checks` | the project's own checks on a final database (`CHECKS_ODB`): floorplan and placement, scan shift, chains, four-state, SLVT share, clock gating, utilization, clock tree, latency, port delays |
+| `make prove-mutants` | the equivalence proofs of the surviving mutants 25 and 105, each with a control that must fail |
 
 ## Contents
 
