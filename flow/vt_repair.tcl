@@ -4,8 +4,8 @@
 # ============================================================================
 
 # A cell of another Vt has the same footprint and pins, so these repairs need
-# no new wires. A full reroute moves slack by 15 ps either way, and each
-# reroute takes 90 minutes, so the last misses are mended this way. The
+# no new wires. A full reroute moved slack by up to 24 ps, and each reroute
+# takes 90 minutes, so the last misses are mended this way. The
 # resizer's own Vt swaps are not used: after them the design no longer read
 # as routed.
 

@@ -15,8 +15,8 @@ Three changes went into the ECO stage.
 
 - **Reroute.** R09 and R11 rerouted only the nets whose pins had changed, in a new session.
   The router's first three passes swept the whole die anyway (about 20 minutes each on
-  twelve threads), and both runs stopped with DRT-1231 at the start of the third pass on
-  pins of unchanged flops. The stage now removes every signal wire after the edits and
+  twelve threads), and both runs stopped with DRT-1231 on pins of unchanged flops (R09 in
+  its first pass, R11 at the start of its third). The stage now removes every signal wire after the edits and
   routes the design again from its global routes, which ``global_route -end_incremental``
   updates for the changed nets. It first checks that every net with two or more pins has
   a global route.
@@ -57,14 +57,14 @@ No DRT-1231 stop occurred.
    ================================ ===================================================
    Method                           Outcome
    ================================ ===================================================
-   R09, R11: changed nets only      the first three passes sweep the die (about 20 min
-                                    each), then DRT-1231 on an unchanged flop; clearing
-                                    the named net repeats the sweep and does not converge
+   R09, R11: changed nets only      every pass sweeps the die (about 20 min each), and
+                                    DRT-1231 stops it on an unchanged flop; clearing the
+                                    named net repeats the sweep and does not converge
    R12: every signal wire removed,  0 markers after eight passes, 86 minutes, no stop
    global routes kept
    ================================ ===================================================
 
-The reroute moved slack by up to 16 ps. Setup went from +9.2 ps to -6.3 ps on one path
+The reroute moved slack by up to 24 ps. Setup went from +9.2 ps to -6.3 ps on one path
 into ``u_aligner.s2_data``, and hold from +10 ps (the repair's margin on the route before)
 to -13.8 ps on the scan hop from ``ahb_hrdata[11]`` into ``ahb_hrdata[12]``, whose clock
 pin had just been given a buffer. A second ECO round would move slack again by as much.
@@ -122,9 +122,9 @@ database. The model leaves out the SRAM clock buffers that hang on the tree.
 ======================================
 
 The late change ran on the R12 ECO database with the same reroute
-(``make late-gds ECO_FROZEN_BUILT=1``). Up to legalization it matched R11: 206 endpoints,
-1,743 cone cells, 82 new registers, 897 cells swept, 1,854 cells changed, setup at SS
--84.0 ps after placement and -8.8 ps after its repair (changed nets on placement
+(``make late-gds ECO_FROZEN_BUILT=1``). Up to legalization it gave 206 endpoints, 1,743
+cone cells, 82 new registers, 897 cells swept, 1,854 cells changed (R11: 1,840), setup at
+SS -84.0 ps after placement and -8.8 ps after its repair (changed nets on placement
 estimates), and 99.11% of the frozen cells in place (``make late-check-placement
 LATE_ECO_ROUTE=0``). Its reroute converged far more slowly than the frozen design's:
 
@@ -143,9 +143,9 @@ LATE_ECO_ROUTE=0``). Its reroute converged far more slowly than the frozen desig
    8      0                              541 (5.7 min)
    ====== ============================== ==============================
 
-The route was stopped after its eighth pass, 2 hours and 5 minutes in, so that the frozen
-design's sign-off could run in the session's remaining time (the router takes 42 GB of the
-machine's 47, and the sign-off cannot run beside it). The late change therefore has no
+The route was stopped in its ninth pass, about two hours in, so that the frozen design's
+final stage and sign-off could run; the router takes 42 GB of the machine's 47, and the
+sign-off was not run beside it. The late change therefore has no
 routed database, final views or sign-off in R12. Its new cells sit next to what they
 connect to, anywhere in the core; where the remaining markers lie was not read. Padding
 around each new cell, or placing the cells in the east column's free area as the

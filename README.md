@@ -46,7 +46,7 @@ The table gives each target of both levels against its measured figure.
 | late change | Bench on the patched RTL, with its directed tests | pass | 16 of 16 bench items pass (release run of the late change) | R12 (2db97af) |
 | late change | Frozen cells in place | >= 95% | 99.11% up to legalization on the R12 database (1,854 cells changed) | R12 (flow 2db97af) |
 | late change | Trigger-to-capture growth | <= 2 cycles | 0 (3 cycles from the pins in both, RTL bench; `make check-trigger-latency`) | RTL and bench of 2db97af |
-| late change | Detailed routing | no marker | stopped at 541 markers after 8 passes (2 h 5 min) | R12 (flow 2db97af) |
+| late change | Detailed routing | no marker | stopped at 541 markers after 8 passes (about 2 h) | R12 (flow 2db97af) |
 | late change | Full sign-off | SIGNOFF PASS | not signed off: with no routed database, `signoff run signoff/pinhel_sgw_eco.toml --release` gives SIGNOFF FAIL with 6 checks passed (lock, size, design, bench, coverage, mutants on the patched RTL) and every layout check failed on the missing final database | R12 (2db97af) |
 
 ## Status
