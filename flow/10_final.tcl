@@ -15,15 +15,8 @@ set_dont_use [get_lib_cells [concat {*}[lmap pattern $synth_dont_use { string ca
 # Vt repair on the routed database
 # ============================================================================
 
-# The SDC is read again after the SPEF, so that the port budgets count from
-# the extracted tree's mean arrival.
 extract_saved $build_dir/9_eco.odb $build_dir/10_final_before.spef
-set ::clock_tree_built 1
-foreach step {1 2} {
-  read_constraints $sdc_flow
-  set_propagated_clock [all_clocks]
-  read_corner_spef $build_dir/10_final_before.spef
-}
+read_extracted_timing $build_dir/10_final_before.spef
 report_stage_timing 10_final_before
 
 # A master swap marks its nets for the global router, which crashes unless

@@ -23,15 +23,7 @@ set block [ord::get_db_block]
 # The routed database is extracted in a session of its own, so that this
 # session keeps the router's patches.
 extract_saved $build_dir/9_detail_route.odb $build_dir/9_eco_before.spef
-read_corner_spef $build_dir/9_eco_before.spef
-
-# The port budgets count from the mean clock arrival, which the SDC takes
-# when it is read. Read before the SPEF, it took the arrivals without wires,
-# and hold at the scan inputs read 22 ps better than at sign-off. The SDC is
-# read again on the extracted tree, then the SPEF, which set_load needs.
-read_constraints $sdc_flow
-set_propagated_clock [all_clocks]
-read_corner_spef $build_dir/9_eco_before.spef
+read_extracted_timing $build_dir/9_eco_before.spef
 puts [format "9_eco  mean clock arrival at ss: clk %.1f ps  hclk %.1f ps" \
   [mean_clock_arrival clk ss] [mean_clock_arrival hclk ss]]
 report_stage_timing 9_eco_before

@@ -23,6 +23,19 @@ proc read_corner_spef {spef} {
   foreach corner {ss ff} { read_spef -corner $corner $spef }
 }
 
+# The port budgets count from the mean clock arrival, which the SDC takes
+# when it is read. Read before the SPEF, it takes the arrivals without wires
+# (hold at the scan inputs then read 22 ps better than at sign-off), so the
+# SDC is read again on the extracted tree, then the SPEF, which set_load needs.
+proc read_extracted_timing {spef} {
+  global sdc_flow
+  set ::clock_tree_built 1
+  read_corner_spef $spef
+  read_constraints $sdc_flow
+  set_propagated_clock [all_clocks]
+  read_corner_spef $spef
+}
+
 # SPEF of a saved database, from a separate session
 proc extract_saved {odb spef} {
   global flow_dir threads
