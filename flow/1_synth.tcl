@@ -24,6 +24,16 @@ read_slang -j $threads --top $top --ignore-assertions -D SYNTHESIS \
 
 hierarchy -check -top $top
 
+# Constant registers of the RTL stay flops, so that the register match finds
+# each of them in the netlist. A zero init stops opt_dff from replacing a flop
+# that loads a constant one by a tie, and keep stops opt_merge from merging
+# the copies. The init is taken off again before mapping.
+foreach register $constant_registers {
+  select -assert-any w:$register {%ci1:+[Q]} t:* %i
+  setundef -zero -init w:$register
+  setattr -set keep 1 w:$register {%ci1:+[Q]} t:* %i
+}
+
 # ============================================================================
 # Generic synthesis
 # ============================================================================
@@ -36,6 +46,11 @@ synth -top $top -flatten -noabc -nofsm
 memory_map
 opt -fast
 opt_clean -purge
+
+# Init values off before mapping
+foreach register $constant_registers {
+  setattr -unset init w:$register
+}
 
 # Registers keep their RTL names, which the equivalence check matches on.
 splitnets

@@ -4,6 +4,8 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
 load_checkpoint 6_detail_place
 read_constraints $sdc_flow
@@ -133,6 +135,17 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers, which the SDC
 # measures on the built tree.
 set ::clock_tree_built 1
+read_constraints $sdc_flow
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Leaf nets whose far pins see a slow edge (43 clock pins over 50 ps at SS
+# on the R12 tree, the SDC's limit), then the port registers late behind the
+# free registers' delay buffers. Both change arrivals, so the SDC takes its
+# reference register again.
+buffer_slow_clock_pins cts $cts_leaf_buffer $cts_clock_slew
+trim_late_trunk $cts_port_skew_target ss $report_dir/7_cts_port_skew.txt
+detailed_placement
 read_constraints $sdc_flow
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

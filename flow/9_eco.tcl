@@ -55,6 +55,7 @@ if {$violated} {
   set before [placement_state]
   global_route -start_incremental
 
+  buffer_slow_nets eco $eco_slew_buffer $report_dir/9_eco_slew_violators.txt
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   buffer_slow_clock_pins eco $eco_clock_buffer $eco_clock_slew
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose

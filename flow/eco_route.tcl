@@ -81,6 +81,56 @@ proc buffer_slow_clock_pins {stage buffer limit_ps} {
   return $count
 }
 
+# The resizer's repair_design reads no SPEF: on the routed database it finds
+# no estimated parasitics (EST-0027) and sizes on wire-load models, so in R11
+# and R12 it missed a NAND2x1 net of nine loads at 0.66 ns at SS. Every net
+# with a pin over its slew limit on the extracted parasitics gets a buffer
+# that drives all its loads, at their centre. The timer's own violator report
+# is read; a line that is not one of its known forms stops the stage.
+proc buffer_slow_nets {stage buffer report} {
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line]
+        || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} continue
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
+      close $handle
+      error "$stage: line of $report not understood: $line"
+    }
+    lappend pins $name
+  }
+  close $handle
+  set nets {}
+  foreach name $pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "$stage: slew violator $name is no pin" }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  set count 0
+  dict for {name net} $nets {
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {![llength $loads]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]
+    puts [format "%s  slow net %s, %d loads, buffer at %.1f %.1f" $stage $name [llength $loads] $x $y]
+    insert_buffer -buffer_cell $buffer -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name ${stage}_slew_$count -net_name ${stage}_slew_net_$count
+    incr count
+  }
+  puts "$stage  slew violators [llength $pins] on [dict size $nets] nets, buffers $count"
+  return $count
+}
+
 # Unchanged cells are locked while the legalizer runs, so that only new and
 # resized cells move.
 proc eco_legalize {before stage} {

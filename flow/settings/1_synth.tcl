@@ -23,3 +23,7 @@ set abc_load_ff 3.9
 # stages; those are ordinary logic and are scanned like any other flop.
 set sync_modules      {sgw_sync sgw_reset_sync}
 set sync_not_stages   {*.retime_1$* *.retime_2$*}
+
+# Registers kept as flops although they load constants. The header and commit
+# magic words load constant bits into s4_synth, which l5_data reads.
+set constant_registers {u_write_port.s4_synth}
