@@ -18,19 +18,21 @@ proc port_path_inputs {} {
   return [lmap port [all_inputs] { if {[get_name $port] in $skip} continue; set port }]
 }
 
-# Clock pins of the registers on port paths, as names
+# Clock pins of the registers on port paths, as the timer's full names
+# (the database escapes the brackets of bus bits, the timer does not)
 proc port_register_clock_pins {} {
-  set instances {}
+  set pins {}
   set found [concat [get_fanout -from [port_path_inputs] -endpoints_only -flat -trace_arcs enabled] \
     [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]]
   foreach pin $found {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} continue
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
-    dict set instances [$inst getName]/CLK 1
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    dict set pins [sta::get_full_name [$pin instance]]/CLK 1
   }
-  return [dict keys $instances]
+  return [dict keys $pins]
 }
 
 # {worst_percent pin offsets}: the largest distance of a port register's
@@ -53,7 +55,9 @@ proc port_skew {port_pins corner} {
       dict set offsets $name [expr {100.0 * [sta::time_sta_ui [expr {[dict get $corners $corner] - $mean}]] / $period}]
     }
   }
-  if {![dict size $offsets]} { error "port_skew: no port register has a clock arrival at $corner" }
+  if {[dict size $offsets] != [llength $port_pins]} {
+    error "port_skew: [dict size $offsets] of [llength $port_pins] port registers have a clock arrival at $corner"
+  }
   set worst 0.0
   set worst_pin ""
   dict for {pin offset} $offsets {
@@ -71,8 +75,7 @@ proc offset_range {offsets} {
 # port, nearest the register first
 proc delay_buffers_above {pin_name} {
   set found {}
-  set iterm [[ord::get_db_block] findITerm $pin_name]
-  set net [$iterm getNet]
+  set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
   while {$net ne "NULL"} {
     set driver NULL
     foreach candidate [$net getITerms] {
