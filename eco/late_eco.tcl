@@ -738,8 +738,19 @@ foreach object $held { $object setDoNotTouch 0 }
 # Legalization
 # ============================================================================
 
+# The route of the late change on the R12 database converged slowly (41,358
+# markers after the first pass, 541 after the eighth, mostly short, spacing
+# and end-of-line markers on M2 to M4) where the own placement above packs
+# new cells edge to edge into free runs of sites between frozen cells. Each
+# added or changed cell keeps a free site on either side while it is
+# legalized, so that its pins stay reachable; the frozen cells stay locked.
+set late_eco_padding 1
+set padded [lmap inst [changed_insts $before] { sta::find_instance [string map {\\ {}} [$inst getName]] }]
+if {"NULL" in $padded || "" in $padded} { error "late_eco: a changed cell has no timer instance" }
+set_placement_padding -instances $padded -left $late_eco_padding -right $late_eco_padding
 eco_legalize $before late_eco
-puts "late_eco: check_placement passed"
+set_placement_padding -instances $padded -left 0 -right 0
+puts "late_eco: check_placement passed, [llength $padded] cells legalized with $late_eco_padding free site each side"
 global_connect
 check_supply_pins
 
