@@ -31,18 +31,22 @@ phase or frequency relation between them. The block's constraints add 28 ps of s
 8 ps of hold uncertainty to both clocks and time each clock as propagated from its pin.
 
 The port budgets of section 3 count from the mean clock arrival at the block's registers,
-not from the clock pin. The mean arrival of the R06 database is given in the following
-table. The Liberty models of section 8 contain the insertion delay of each database in
-their arcs.
+not from the clock pin. The mean arrival of the R13 database, as the sign-off run measured
+it in the functional mode, is given in the following table. The Liberty models of
+section 8 contain the insertion delay of each database in their arcs.
 
-.. table:: Mean clock arrival at the registers, R06 database
+.. table:: Mean clock arrival at the registers, R13 database
 
-   ======== =========== ===========
-   Clock    SS          FF
-   ======== =========== ===========
-   clk      229 ps      134 ps
-   hclk     101 ps      60 ps
-   ======== =========== ===========
+   ======== =========== =========== ===========
+   Clock    SS          TT          FF
+   ======== =========== =========== ===========
+   clk      341.2 ps    257.5 ps    210.7 ps
+   hclk     201.5 ps    157.1 ps    132.9 ps
+   ======== =========== =========== ===========
+
+Every register on a port path is within this distance of its clock's mean (run R13): clk
+33.6 ps at SS (3.6% of the period), 28.5 ps at TT and 25.5 ps at FF; hclk 33.8, 27.2 and
+23.3 ps.
 
 2 Resets
 ========
@@ -157,7 +161,8 @@ workload, so it is an estimate, because the SRAM power comes from their typical 
    Net     SS           TT           FF           Current at the workload
    ======= ============ ============ ============ ===================================
    VDD     0.63 V       0.70 V       0.77 V       317 mA at TT (estimate, 222 mW of
-                                                  which 184 mW in the SRAMs, run R11)
+                                                  which 184 mW in the SRAMs, run R11;
+                                                  222 mW in all in run R13)
    ======= ============ ============ ============ ===================================
 
 The block is signed off at 3% static drop per rail, measured from its M9 straps. The drop of
@@ -280,17 +285,8 @@ before it repeats the write.
 10 Open items
 =============
 
-The block is not signed off. The views are those of run R12: the R11 route after the ECO
-stage, which routed the design again, and the final stage's Vt repair. The following items
-remain open at hand-off.
+The block is signed off: run R13 gives SIGNOFF PASS with nothing pending, and the views
+are those of its database. The following items remain open at hand-off.
 
-- Hold on one scan hop, ``ahb_hrdata[11]`` to ``ahb_hrdata[12]``, at -3.3 ps in the flow's
-  timing. It is inside the block and needs no action at the chip level, but scan shift at
-  the functional rate is not guaranteed there until it is repaired.
-- One net of nine loads at 0.66 ns slew at SS, against 0.32 ns.
-- Port skew. The clock arrives at the ``logbuf_wr_data`` registers, which sign-off counts
-  among the port registers, up to 75.6 ps after the mean at SS (run R11), against 47.1 ps,
-  so the budgets of section 3 for the ports that feed them hold only to within that spread.
-- Clock-pin slew over 60 ps at TT on a few leaf nets.
 - The late change has no routed database, so none of its views exist.
 - Power, current and static drop rest on the typical-only SRAM models and are estimates.

@@ -23,4 +23,5 @@ standard-cell area inside the core. A dash means that the stage does not give th
    R10    4cf0795   global route     +17.2      0.00       +10.0     0          --    --          :doc:`r10_global_route_trial`
    R11    4cf0795   GDS, sign-off    +9.2       0.00       -28.8     0          0     14,361      :doc:`r11_second_pass`
    R12    4cf0795   ECO, sign-off    +5.7       0.00       -3.3      0          0     14,418      :doc:`r12_eco_reroute`
+   R13    4cf0795   GDS, sign-off    +11.5      0.00       +5.9      0          0     14,244      :doc:`r13_third_pass`
    ====== ========= ================ ========== ========== ========= ========== ===== =========== ==========================

@@ -7,46 +7,48 @@ source buffer into byte-unaligned destination segments, and commits each transac
 its data is persistent. It is one flat block in ASAP7 with 21 SRAMs, clocked at 941 ps
 (1.0625 GHz) at SS, 0.63 V, 100 C.
 
-![Routed layout of run R12](runs/r12_routed.png)
+![Routed layout of run R13](runs/r13_routed.png)
 
-The design is **not signed off**, and neither is its late change. The picture is the routed
-design of run R12 (RTL of commit 4cf0795; stages up to detailed routing from the flow of
-commit 560b925, the ECO and final stages from commits 0374c05 and 2db97af): SRAMs in blue,
+The frozen design is **signed off**: run R13 of flow commit 53406dc, every stage from
+synthesis in an empty build folder, gives `SIGNOFF PASS` for `pinhel_sgw` with nothing
+pending, and the project's own checks pass on the same database. The late change is
+**not signed off**: it has no routed database yet. Release 1.0 has not been made. The
+picture is the routed design of R13 (RTL of commit 4cf0795): SRAMs in blue,
 standard-cell rows in grey, signal pins in red. The RTL was frozen at commit b2af2da; the
 changes after the freeze, each with its reason, and the outline are in the specification
 (section 15).
 
 ## Targets and results
 
-Each figure names the run that gave it; runs are listed in `runs/runs.rst`. R12 took the
-R11 route through the ECO stage, which now routes the design again, and through the final
-stage with its Vt repair (`runs/r12_eco_reroute.rst`). Its stages were run one by one on
-the R11 build, as `make signoff` runs them, not by `make signoff` from a clean checkout.
-The late change was routed on the R12 database for eight passes and stopped, so it has no
-sign-off.
+Each figure names the run that gave it; runs are listed in `runs/runs.rst`. R13
+(`runs/r13_third_pass.rst`) ran every stage of flow commit 53406dc in an empty build
+folder with `make place`, `make groute` and `make gds`, then the sign-off command with
+`--record` and the own checks: the steps of `make signoff` for the frozen level, run one
+after the other, not `make signoff` itself. The late change was routed on the R12 database
+for eight passes and stopped, so it has no sign-off; its figures are those of R12.
 
 The table gives each target of both levels against its measured figure.
 
 | Level | Target | Limit | Measured | Run (commit) |
 | --- | --- | --- | --- | --- |
-| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, every miss is on the pending list (slack, clocks, electrical, rtl) (`runs/r12_signoff.txt`); `--release`: SIGNOFF FAIL, 26 pass, rtl, slack, clocks and electrical fail | R12 (flow 2db97af) |
-| frozen | Setup, routed and extracted, every mode and corner | WNS >= 0 | +5.7 ps at SS (func), TNS 0; met in both modes at SS, TT and FF | R12 (flow 2db97af) |
-| frozen | Hold, routed and extracted | >= 0 | -3.3 ps at FF on one scan hop in both modes; met at SS and TT | R12 (flow 2db97af) |
-| frozen | Slew and capacitance | Liberty and SDC | slew over on one net of nine loads (0.66 ns at SS); capacitance within | R12 (flow 2db97af) |
-| frozen | Clocks: port skew and clock-pin slew | 47.1 ps, 60 ps at TT | port skew 75.9 ps at SS (201 of 1,391 port registers over), clock-pin slew 70.0 ps at 9 pins at TT | R12 (flow 2db97af) |
-| frozen | Register match to the RTL | every register | 16 of 17,107 next states unmatched (write-port l5_data behind 16 s4_synth flops that synthesis tied off) | R12 (flow 2db97af) |
-| frozen | Routing, DRC, LVS | pass | pass (antenna: N/A, the kit has no antenna rules) | R12 (flow 2db97af) |
-| frozen | Equivalence, gate simulation, bench, mutants, coverage, faults | pass | pass: 16 bench items, 24 gate-simulation runs, 17 of 17 faults caught | R12 (flow 2db97af) |
-| frozen | Detailed routing of the ECO stage | no marker | 0 markers after 8 passes, 86 min on 12 threads, 42.6 GB | R12 (flow 0374c05) |
-| frozen | Global routing | no overflow | 0 after 10 iterations | R11 (flow 560b925) |
-| frozen | Outline | die 283.50 x 141.75 um | as specified | R12 (flow 2db97af) |
-| frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 81,092 | R11 (flow 560b925) |
-| frozen | Own checks on the final database | pass | all eleven pass: floorplan, scan shift and chains (24 chains, 16,693 flops), four-state RTL and final, SLVT 5.54%, clock gating, utilization, clock tree at SS and FF, latency, port delays (`runs/r12_own_checks.txt`) | R12 (flow 2db97af) |
-| frozen | Write-port busy, workload run | >= 90% | 95% | R12 (flow 2db97af) |
+| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, nothing pending (`runs/r13_signoff.txt`); `--release`: SIGNOFF PASS, 30 checks pass (run beside the record run, see `runs/r13_signoff.txt`) | R13 (flow 53406dc) |
+| frozen | Setup, routed and extracted, every mode and corner | WNS >= 0 | +11.5 ps at SS (func, `u_walker.state[0]` to `desc_line[10]`), TNS 0; met in both modes at SS, TT and FF | R13 (flow 53406dc) |
+| frozen | Hold, routed and extracted | >= 0 | +5.9 ps at FF (func, `u_write_port.s4_synth[90]` to `l5_data[90]`); met in both modes at every corner | R13 (flow 53406dc) |
+| frozen | Slew and capacitance | Liberty and SDC | within, both modes at every corner | R13 (flow 53406dc) |
+| frozen | Clocks: port skew and clock-pin slew | 47.1 ps (clk), 125 ps (hclk), 60 ps at TT | port skew 33.6 ps at SS (clk, 0 of 1,394 port registers over; 28.5 at TT, 25.5 at FF), 33.8 ps (hclk); clock-pin slew 52.0 ps at TT, 0 of 16,721 pins over | R13 (flow 53406dc) |
+| frozen | Register match to the RTL | every register | every register matched (rtl: 7 of 7 items) | R13 (flow 53406dc) |
+| frozen | Routing, DRC, LVS | pass | pass (antenna: N/A, the kit has no antenna rules) | R13 (flow 53406dc) |
+| frozen | Equivalence, gate simulation, bench, mutants, coverage, faults | pass | pass: 16 bench items, 24 gate-simulation runs, 17 of 17 faults caught | R13 (flow 53406dc) |
+| frozen | Detailed routing of the ECO stage | no marker | 0 markers after 8 passes; ECO stage 4,598 s on 12 threads, 42.6 GB | R13 (flow 53406dc) |
+| frozen | Global routing | no overflow | 0 on every layer after 17 extra iterations | R13 (flow 53406dc) |
+| frozen | Outline | die 283.50 x 141.75 um | as specified | R13 (flow 53406dc) |
+| frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 81,009 | R13 (flow 53406dc) |
+| frozen | Own checks on the final database | pass | all eleven pass: floorplan, scan shift and chains (24 chains, 16,709 flops), four-state RTL and final, SLVT 5.65%, clock gating, utilization, clock tree at SS and FF, latency, port delays (`runs/r13_own_checks.txt`) | R13 (flow 53406dc) |
+| frozen | Write-port busy, workload run | >= 90% | 95% | R13 (flow 53406dc) |
 | late change | Bench on the patched RTL, with its directed tests | pass | 16 of 16 bench items pass (release run of the late change) | R12 (2db97af) |
 | late change | Frozen cells in place | >= 95% | 99.11% up to legalization on the R12 database (1,854 cells changed) | R12 (flow 2db97af) |
 | late change | Trigger-to-capture growth | <= 2 cycles | 0 (3 cycles from the pins in both, RTL bench; `make check-trigger-latency`) | RTL and bench of 2db97af |
-| late change | Detailed routing | no marker | stopped at 541 markers after 8 passes (about 2 h) | R12 (flow 2db97af) |
+| late change | Detailed routing | no marker | stopped at 541 markers after 8 passes (about 2 h) on the R12 database; not run on R13 | R12 (flow 2db97af) |
 | late change | Full sign-off | SIGNOFF PASS | not signed off: with no routed database, `signoff run signoff/pinhel_sgw_eco.toml --release` gives SIGNOFF FAIL with 6 checks passed (lock, size, design, bench, coverage, mutants on the patched RTL) and every layout check failed on the missing final database | R12 (2db97af) |
 
 ## Status
@@ -54,47 +56,36 @@ The table gives each target of both levels against its measured figure.
 Closed: the specification with the review table, the Murphi models of the ordering rules
 and of the staging pool, the reference model, the full RTL with all 21 SRAMs and clock
 gates on every wide register bank, the testbench with its runs, mutants and coverage (the
-two surviving mutants are proved equivalent by `make prove-mutants`), two passes through
-every stage to a GDS with no routing marker, and an ECO stage that routes the repaired
-design again to 0 markers. In R12, setup, routing, DRC, LVS, equivalence, gate
-simulation, crossings, power, IR and the faults pass at sign-off, and every own check
-passes on the same database.
+two surviving mutants are proved equivalent by `make prove-mutants`), and the frozen
+design: R13 passes every check of the sign-off command with nothing pending, and every
+own check on the same database. Its hand-off views are built (`make handoff`,
+`runs/r13_handoff.txt`), and the integration notes give their figures.
 
-Open, each with its figure and cause in `signoff/pending`:
+R13 closed the last misses of R12 at their causes (`runs/r13_third_pass.rst`): synthesis
+keeps the 16 `u_write_port.s4_synth` flops that load a constant, the clock-tree stage
+takes delay buffers off the free registers' trunk while the worst port register is late
+and buffers slow clock leaves, and the ECO stage buffers the nets over their slew limit on
+the extracted parasitics and gives clock pins a buffer only over 64 ps at SS.
 
-- hold on one scan hop (`ahb_hrdata[11]` to the SI pin of `ahb_hrdata[12]`): -3.3 ps at
-  FF in both modes. The ECO stage gave that flop's clock pin a buffer for its slow edge, and
-  the full reroute moved hold there by 24 ps; the final stage's Vt repair took it from
-  -13.8 ps to -3.3 ps and cannot slow the launching flop further. Making the capture
-  side's new clock buffer faster, which needs no wire change either, is the next step.
-- one slow net of nine loads (0.66 ns at SS against 0.32 ns), driven by a NAND2x1. The
-  ECO's slew repair ran on wire-load estimates, not on the extracted parasitics, so it did
-  not see the net in R11 or R12.
-- clock port skew (75.9 ps at SS against 47.1 ps, 201 of 1,391 port registers, all
-  `logbuf_wr_data` bits and all late) and clock-pin slew (70.0 ps at TT at 9 pins against
-  60 ps). The late registers sit behind nine delay buffers that the tree builder put on the
-  free registers' trunk; a model on the sign-off arrivals brings port skew within the limit
-  with two or three of them removed at the clock-tree stage (`runs/r12_eco_reroute.rst`,
-  section 3). Not yet run.
-- the register match of 16 write-port bits: synthesis (opt_dff) ties off 16
-  `u_write_port.s4_synth` flops that load a constant one, so they have no partner. A
-  synthesis setting that keeps them passed the register match on a netlist taken through
-  scan insertion; it has not been run through the flow, so it is not committed to the
-  flow yet.
+Open:
+
 - the late change: specified, with its RTL, model and bench change as patches in `eco/`, an
   ECO stage that copies the changed registers' cones into the routed database, places each
   new cell beside what it connects to, repairs timing on the change only and routes the
   design again. On the R12 database it kept 99.11% of the frozen cells in place; its route
   went from 41,358 markers to 541 in eight passes and was stopped for time, so it has no
-  final database, views or sign-off.
+  final database, views or sign-off. The stage now legalizes its cells with a free site on
+  either side (commit 5c3ad99), which legalized on the R12 database but has not been routed.
+  It has not been run on the R13 database.
+- `make signoff` as one command from a clean checkout has not been run; R13 ran its
+  frozen-level steps one by one (above).
 
 ## Release 1.0
 
-Release 1.0 has not been made. Its release runs were made on R12:
-`signoff run signoff/pinhel_sgw.toml --release` gives SIGNOFF FAIL (26 checks pass; rtl,
-slack, clocks and electrical fail, each on the pending list), and
-`signoff run signoff/pinhel_sgw_eco.toml --release` gives SIGNOFF FAIL (no routed
-database of the late change). A release needs both levels signed off.
+Release 1.0 has not been made: a release needs both levels signed off, and the late change
+is not. On R13, `signoff run signoff/pinhel_sgw.toml --release` gives SIGNOFF PASS, 30 checks pass (run beside the record run, see `runs/r13_signoff.txt`). The
+release run of the late change was last made on R12: SIGNOFF FAIL, no routed database of
+the late change.
 
 ## Tools
 
@@ -130,6 +121,6 @@ model` needs rumur from Debian's packages.
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD stage scripts and their make rules |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits; the pending list `signoff/pending` when an item is open (none at R13) |
 | `doc/` | specification, interface specification, integration notes, review table, model check |
 | `runs/` | the runs table, one record per run that decided something, layout pictures |
