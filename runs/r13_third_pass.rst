@@ -24,8 +24,11 @@ Each change answers a miss of R12 (``runs/r12_eco_reroute.rst``).
   port path from its clock's mean arrival (``flow/clock_trunk.tcl``, the timer's
   arrivals on the placement estimate, in percent of each clock's period), and removes
   the delay buffer nearest the worst late register while that lowers the worst offset; a
-  removal that raises it is undone. On the R12 tree the procedure took two of nine and
-  read 5.6% for ``logbuf_wr_data[316]`` before (sign-off: 8.1%).
+  removal that raises it is undone. A first version, which missed every register with a
+  bus index (the database escapes the brackets, the timer does not), took two of nine on
+  the R12 tree; the corrected measurement reads 5.6% of the period for
+  ``logbuf_wr_data[316]`` on that tree (sign-off: 8.1%), and the corrected trim was run in
+  R13 only.
 - **Clock-pin slew (clocks).** On the R12 tree 43 clock pins were over the SDC's 50 ps
   at SS on the placement estimate. The clock-tree stage now gives each such pin a buffer
   halfway from its leaf driver, as the ECO stage did after routing, before timing repair.
@@ -85,8 +88,8 @@ The ECO stage found two slow nets on the extracted parasitics, which the new pro
 buffered, and fourteen clock pins over 64 ps at SS: ten flops behind one gate of the
 walker's segment registers (``u_walker.g_seg[11]``, 72 to 94 ps) and four clock-gate clock
 pins (up to 145 ps). None of them was among the 47 pins that the clock-tree stage
-buffered for its placement estimate; their slow edges come from the routed wires. It then changed 431 cells in all and routed the design
-again::
+buffered for its placement estimate; their slow edges come from the routed wires. It then
+changed 431 cells in all and routed the design again::
 
    9_eco_before     setup WNS     5.2 ps  TNS        0.0 ps  hold WNS    -9.1 ps
    9_eco  before: electrical violations 16  slow clock pins 14
@@ -147,6 +150,6 @@ FF runs from a kept ``s4_synth`` flop to ``l5_data[90]``, at +5.9 ps.
   541 markers; the padding of commit 5c3ad99 legalized there and has not been routed.
 - R13 ran the frozen level's steps of ``make signoff`` one by one in an empty build
   folder; ``make signoff`` itself, which goes on to the late change, was not run.
-- The placement estimate at the clock tree read port skew as 3.72% and the clock pins
-  within 50 ps, where routing put fourteen clock pins over 64 ps, which the ECO stage
-  buffered; the estimate is not calibrated to the routed clock wires.
+- The clock-tree stage works on the placement estimate, which is not calibrated to the
+  routed clock wires: routing put fourteen clock pins that it had not buffered over 64 ps,
+  and the ECO stage buffered them.
