@@ -67,7 +67,8 @@ takes delay buffers off the free registers' trunk while the worst port register 
 and buffers slow clock leaves, and the ECO stage buffers the nets over their slew limit on
 the extracted parasitics and gives clock pins a buffer only over 64 ps at SS.
 
-Open:
+Open, each with its figure in `signoff/pending` (project keys, no sign-off check of the
+frozen design is pending):
 
 - the late change: specified, with its RTL, model and bench change as patches in `eco/`, an
   ECO stage that copies the changed registers' cones into the routed database, places each
@@ -83,9 +84,11 @@ Open:
 ## Release 1.0
 
 Release 1.0 has not been made: a release needs both levels signed off, and the late change
-is not. On R13, `signoff run signoff/pinhel_sgw.toml --release` gives SIGNOFF PASS, 30 checks pass (run beside the record run, see `runs/r13_signoff.txt`). The
-release run of the late change was last made on R12: SIGNOFF FAIL, no routed database of
-the late change.
+is not. On R13, `signoff run signoff/pinhel_sgw.toml --release` gives SIGNOFF PASS, 30
+checks pass (run beside the record run, see `runs/r13_signoff.txt`). The release run of
+the late change was last made on R12: SIGNOFF FAIL, no routed database of the late
+change. The R13 runs had no pending list; its two rows for the late change were added
+after them, and no release run has been made with them.
 
 ## Tools
 
@@ -121,6 +124,6 @@ model` needs rumur from Debian's packages.
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD stage scripts and their make rules |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration and locked limits; the pending list `signoff/pending` when an item is open (none at R13) |
+| `signoff/` | sign-off configuration, locked limits and the pending list (the late change's two open items; none of the frozen design's checks at R13) |
 | `doc/` | specification, interface specification, integration notes, review table, model check |
 | `runs/` | the runs table, one record per run that decided something, layout pictures |
