@@ -161,8 +161,7 @@ workload, so it is an estimate, because the SRAM power comes from their typical 
    Net     SS           TT           FF           Current at the workload
    ======= ============ ============ ============ ===================================
    VDD     0.63 V       0.70 V       0.77 V       317 mA at TT (estimate, 222 mW of
-                                                  which 184 mW in the SRAMs, run R11;
-                                                  222 mW in all in run R13)
+                                                  which 184 mW in the SRAMs, run R13)
    ======= ============ ============ ============ ===================================
 
 The block is signed off at 3% static drop per rail, measured from its M9 straps. The drop of
