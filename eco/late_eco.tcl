@@ -147,6 +147,21 @@ foreach endpoint $endpoints {
 # Cone cells and nets
 # ============================================================================
 
+# The flow puts a buffer behind the input ports, and sign-off wants no logic
+# on such a port's own net. A cone that reads a port reads what the frozen
+# loads read: the output of the port's one buffer where it has one, else the
+# port's net (test_mode, whose frozen loads are gates).
+proc port_buffer_net {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} { return $net }
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} { return $net }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  error "late_eco: port buffer [$inst getName] has no output net"
+}
+
 # Inputs of the cones map onto the nets of register and macro outputs and of
 # ports. Every other cone net and every cone cell is created under a new name.
 proc cone_port_net {name index} {
@@ -160,7 +175,7 @@ proc cone_port_net {name index} {
   set bterm [$block findBTerm $name$bus]
   if {$bterm ne "NULL"} {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} { error "late_eco: cone reads port $name$bus" }
-    return [$bterm getNet]
+    return [port_buffer_net [$bterm getNet]]
   }
   set dot [string last . $name]
   set pin [string range $name [expr {$dot + 1}] end]
@@ -728,7 +743,16 @@ foreach net [$block getNets] {
 }
 puts "late_eco: cells open to repair [dict size $repair_insts]  nets [dict size $repair_nets]"
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Slew margin of the change's nets, in percent. The placement estimate gives
+# them lower slews than routing does: on the first routed late change (run
+# R14a) 17 pins on 8 of its nets were over 320 ps at SS after the route, at
+# up to 1.59 times their estimate on the legalized placement
+# (late_cell_1318/A: 270 ps estimated, 430 ps routed). With 40%, an estimate
+# within 192 ps stays within 305 ps at that ratio. The frozen stages keep
+# eco_slew_margin.
+set late_eco_slew_margin 40
+
+repair_design -slew_margin $late_eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
