@@ -49,10 +49,12 @@ coverage:
 
 PICTURE_ODB ?= build/flow/6_final.odb
 PICTURE_PNG ?= runs/layout.png
+# A frozen database (PICTURE_FROZEN) draws the cells changed against it in orange
+PICTURE_FROZEN ?=
 
 picture:
 	mkdir -p build/picture
-	ODB=$(PICTURE_ODB) BOXES=build/picture/boxes.txt openroad -no_init -exit scripts/layout_picture.tcl
+	ODB=$(PICTURE_ODB) FROZEN_ODB=$(PICTURE_FROZEN) BOXES=build/picture/boxes.txt openroad -no_init -exit scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.txt $(PICTURE_PNG)
 
 # ============================================================================

@@ -21,6 +21,7 @@ top = picture.create_cell("pinhel_sgw")
 layers = {
     "die":      picture.layer(1, 0),
     "cell":     picture.layer(2, 0),
+    "changed":  picture.layer(6, 0),
     "macro":    picture.layer(3, 0),
     "blockage": picture.layer(4, 0),
     "pin":      picture.layer(5, 0),
@@ -54,6 +55,7 @@ view.clear_layers()
 styles = [
     ("die",      0x000000, 0xffffff, 1),
     ("cell",     0xb0b0b0, 0xb0b0b0, 0),
+    ("changed",  0xe07010, 0xe07010, 0),
     ("blockage", 0xd08020, 0xd08020, 5),
     ("macro",    0x1840b0, 0x5080e0, 0),
     ("pin",      0xd02020, 0xd02020, 0),

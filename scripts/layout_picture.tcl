@@ -10,6 +10,25 @@ if {![file exists $::env(ODB)]} { error "layout_picture: missing $::env(ODB)" }
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
+
+# With FROZEN_ODB set, standard cells that the frozen database does not hold
+# at the same place and orientation are drawn as changed (an ECO's cells).
+set frozen NULL
+if {[info exists ::env(FROZEN_ODB)] && $::env(FROZEN_ODB) ne ""} {
+  if {![file exists $::env(FROZEN_ODB)]} { error "layout_picture: missing $::env(FROZEN_ODB)" }
+  set frozen_db [odb::dbDatabase_create]
+  odb::read_db $frozen_db $::env(FROZEN_ODB)
+  if {[$frozen_db getChip] eq "NULL"} { error "layout_picture: no design in $::env(FROZEN_ODB)" }
+  set frozen [[$frozen_db getChip] getBlock]
+}
+proc changed_cell {frozen inst} {
+  if {$frozen eq "NULL" || [[$inst getMaster] getType] ne "CORE"} { return 0 }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} { return 0 }
+  set other [$frozen findInst [$inst getName]]
+  return [expr {$other eq "NULL" || [$other getLocation] ne [$inst getLocation] ||
+                [$other getOrient] ne [$inst getOrient]}]
+}
+
 set out [open $::env(BOXES) w]
 
 # Outline, instances, pins and blockages in database units
@@ -19,6 +38,7 @@ puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+  if {$kind eq "cell" && [changed_cell $frozen $inst]} { set kind changed }
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 # Signal pins only; the supply pins are the M9 straps.
