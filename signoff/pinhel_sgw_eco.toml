@@ -163,77 +163,119 @@ reason = "each reset pin enters only its own synchronizer"
 
 
 # ============================================================================
-# Faults: one planted bug for each review check of the bench
+# Faults: one planted bug for each review check of the bench, and one in the
+# late change
 # ============================================================================
+
+# The same planted bugs as the frozen level's. Each patch changes rtl/ in the
+# copy, and make eco-rtl then applies the late change on top, so that the
+# bench runs on the patched copy with the bug in it.
 
 [[fault]]
 name  = "o3_hazard_only_when_staged"
 patch = "tests/cases/o3_hazard_only_when_staged.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=overlap"
 
 [[fault]]
-name  = "o4_records_of_one_transaction_held"
-patch = "tests/cases/o4_records_of_one_transaction_held.patch"
+name  = "o4_first_line_all_bytes"
+patch = "tests/cases/o4_first_line_all_bytes.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=unaligned"
+
+[[fault]]
+name  = "o5_fence_four_cycles_late"
+patch = "tests/cases/o5_fence_four_cycles_late.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=latency"
 
 [[fault]]
 name  = "o5_fence_one_cycle_late"
 patch = "tests/cases/o5_fence_one_cycle_late.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=latency"
+
+[[fault]]
+name  = "s4_commit_line_freed_early"
+patch = "tests/cases/s4_commit_line_freed_early.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=errors"
+
+[[fault]]
+name  = "b2_write_tags_56"
+patch = "tests/cases/b2_write_tags_56.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=workload"
 
 [[fault]]
 name  = "l1_ack_of_idle_tag_taken"
 patch = "tests/cases/l1_ack_of_idle_tag_taken.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=reset_clk"
 
 [[fault]]
 name  = "l2_trace_mask_in_hclk_reset"
 patch = "tests/cases/l2_trace_mask_in_hclk_reset.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=reset_hclk"
 
 [[fault]]
 name  = "l4_hazard_misses_last_line"
 patch = "tests/cases/l4_hazard_misses_last_line.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=overlap"
 
 [[fault]]
 name  = "l5_log_bound_not_checked"
 patch = "tests/cases/l5_log_bound_not_checked.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=errors"
 
-# The bench accepts 32 to 96 tags, so a count below 61 is caught by the
-# write-port busy goal of the specification, not by the bench.
 [[fault]]
-name  = "b2_write_tags_56"
-patch = "tests/cases/b2_write_tags_56.patch"
-fails = "goals"
+name  = "b2_flush_every_other_cycle"
+patch = "tests/cases/b2_flush_every_other_cycle.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=workload"
 
 [[fault]]
 name  = "s1_commit_before_previous_ack"
 patch = "tests/cases/s1_commit_before_previous_ack.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=overlap"
 
 [[fault]]
 name  = "s2_staging_youngest_first"
 patch = "tests/cases/s2_staging_youngest_first.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=overlap"
 
 [[fault]]
 name  = "s3_write_port_reset_early"
 patch = "tests/cases/s3_write_port_reset_early.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=reset_clk"
 
 [[fault]]
-name  = "s4_commit_line_freed_early"
-patch = "tests/cases/s4_commit_line_freed_early.patch"
+name  = "s4_tail_past_commit"
+patch = "tests/cases/s4_tail_past_commit.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=errors"
 
 [[fault]]
 name  = "s5_registered_ready_loads_output"
 patch = "tests/cases/s5_registered_ready_loads_output.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=random,seed=1"
 
 [[fault]]
 name  = "s6_source_read_unchecked"
 patch = "tests/cases/s6_source_read_unchecked.patch"
+build = "make eco-rtl"
 fails = "bench:run/test=overlap"
+
+# The trigger fires one cycle late (a wait over the count, not at it); the
+# directed test of a wait of exactly the count catches it.
+[[fault]]
+name  = "late_trigger_fires_late"
+build = "make eco-rtl && patch -p1 -d build/eco/src --batch --forward --fuzz=0 < tests/cases/late_trigger_fires_late.patch"
+fails = "bench:run/test=registers,late_trigger"
