@@ -745,7 +745,7 @@ puts "late_eco: cells open to repair [dict size $repair_insts]  nets [dict size 
 
 # Slew margin of the change's nets, in percent. The placement estimate gives
 # them lower slews than routing does: on the first routed late change (run
-# R14a) 17 pins on 8 of its nets were over 320 ps at SS after the route, at
+# R14a) 17 pins on 7 of its nets were over 320 ps at SS after the route, at
 # up to 1.59 times their estimate on the legalized placement
 # (late_cell_1318/A: 270 ps estimated, 430 ps routed). With 40%, an estimate
 # within 192 ps stays within 305 ps at that ratio. The frozen stages keep
