@@ -48,6 +48,11 @@ Every register on a port path is within this distance of its clock's mean (run R
 33.6 ps at SS (3.6% of the period), 28.5 ps at TT and 25.5 ps at FF; hclk 33.8, 27.2 and
 23.3 ps.
 
+The database with the late change (run R14b, release run of its sign-off) has a mean
+arrival of 341.4, 257.8 and 210.9 ps for clk and 202.8, 158.1 and 133.8 ps for hclk at SS,
+TT and FF, and its port registers are within 31.5, 27.2 and 24.6 ps (clk) and 34.4, 27.8
+and 23.8 ps (hclk) of it.
+
 2 Resets
 ========
 
@@ -284,8 +289,10 @@ before it repeats the write.
 10 Open items
 =============
 
-The block is signed off: run R13 gives SIGNOFF PASS with nothing pending, and the views
-are those of its database. The following items remain open at hand-off.
+The frozen design is signed off: run R13 gives SIGNOFF PASS with nothing pending. The
+database with the late change is that of run R14b; its sign-off and release verdicts are
+given in the README's release section and in the record of run R14. The views of either
+database are built by ``make handoff`` from its build folder. The following items remain
+open at hand-off.
 
-- The late change has no routed database, so none of its views exist.
 - Power, current and static drop rest on the typical-only SRAM models and are estimates.

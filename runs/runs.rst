@@ -5,6 +5,8 @@ Pinhel-SGW runs
 Each row below is one run of the flow that decided something. WNS and TNS are setup at
 SS (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty, hold is at FF, and area is the
 standard-cell area inside the core. A dash means that the stage does not give the figure.
+R14a and R14b carry the late change's patch on the RTL of their row, and their stage is the
+late ECO with its sign-off; the ECO keeps the frozen global routes, so it gives no overflow.
 
 .. table:: Runs
 
@@ -24,4 +26,6 @@ standard-cell area inside the core. A dash means that the stage does not give th
    R11    4cf0795   GDS, sign-off    +9.2       0.00       -28.8     0          0     14,361      :doc:`r11_second_pass`
    R12    4cf0795   ECO, sign-off    +5.7       0.00       -3.3      0          0     14,418      :doc:`r12_eco_reroute`
    R13    4cf0795   GDS, sign-off    +11.5      0.00       +5.9      0          0     14,244      :doc:`r13_third_pass`
+   R14a   4cf0795   late ECO, s-off  +5.4       0.00       +5.4      --         0     14,345      :doc:`r14_late_change`
+   R14b   4cf0795   late ECO, s-off  +7.2       0.00       +4.3      --         0     14,352      :doc:`r14_late_change`
    ====== ========= ================ ========== ========== ========= ========== ===== =========== ==========================

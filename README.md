@@ -7,14 +7,16 @@ source buffer into byte-unaligned destination segments, and commits each transac
 its data is persistent. It is one flat block in ASAP7 with 21 SRAMs, clocked at 941 ps
 (1.0625 GHz) at SS, 0.63 V, 100 C.
 
-![Routed layout of run R13](runs/r13_routed.png)
+![Routed layout of run R14b, the late change](runs/r14_eco_routed.png)
 
-The frozen design is **signed off**: run R13 of flow commit 53406dc, every stage from
-synthesis in an empty build folder, gives `SIGNOFF PASS` for `pinhel_sgw` with nothing
-pending, and the project's own checks pass on the same database. The late change is
-**not signed off**: it has no routed database yet. Release 1.0 has not been made. The
-picture is the routed design of R13 (RTL of commit 4cf0795): SRAMs in blue,
-standard-cell rows in grey, signal pins in red. The RTL was frozen at commit b2af2da; the
+Both levels are **signed off**. The frozen design (`pinhel_sgw`): run R13 of flow commit
+53406dc, every stage from synthesis in an empty build folder, gives `SIGNOFF PASS` with
+nothing pending, and the project's own checks pass on the same database. The late change
+(`pinhel_sgw_eco`): run R14b, the late change as an ECO on R13's routed database (ECO
+stage of commit 23a7111), gives `SIGNOFF PASS` with nothing pending, and its two own checks
+pass. Release 1.0 is described below. The picture is the routed database of R14b: SRAMs in
+blue, standard cells in grey, the 1,959 cells of the late change (added or not at their
+frozen place) in orange, signal pins in red. The RTL was frozen at commit b2af2da; the
 changes after the freeze, each with its reason, and the outline are in the specification
 (section 15).
 
@@ -24,14 +26,17 @@ Each figure names the run that gave it; runs are listed in `runs/runs.rst`. R13
 (`runs/r13_third_pass.rst`) ran every stage of flow commit 53406dc in an empty build
 folder with `make place`, `make groute` and `make gds`, then the sign-off command with
 `--record` and the own checks: the steps of `make signoff` for the frozen level, run one
-after the other, not `make signoff` itself. The late change was routed on the R12 database
-for eight passes and stopped, so it has no sign-off; its figures are those of R12.
+after the other, not `make signoff` itself. R14 (`runs/r14_late_change.rst`) ran the late
+change's stages on R13's database with `make late-gds ECO_FROZEN_BUILT=1`, then its
+sign-off with `--record`, its hand-off and its two checks: the steps of `make signoff` for
+the late change. R14a, the first route, failed its sign-off on three checks; R14b is the
+run after their fixes. The release runs of both levels are in `runs/release_1.0.txt`.
 
 The table gives each target of both levels against its measured figure.
 
 | Level | Target | Limit | Measured | Run (commit) |
 | --- | --- | --- | --- | --- |
-| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, nothing pending (`runs/r13_signoff.txt`); `--release`: SIGNOFF PASS, 30 checks pass (run beside the record run, see `runs/r13_signoff.txt`) | R13 (flow 53406dc) |
+| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, nothing pending (`runs/r13_signoff.txt`); `--release` on the same database, run again with no run of this level beside it: SIGNOFF PASS, 30 checks pass (`runs/release_1.0.txt`) | R13 (flow 53406dc) |
 | frozen | Setup, routed and extracted, every mode and corner | WNS >= 0 | +11.5 ps at SS (func, `u_walker.state[0]` to `desc_line[10]`), TNS 0; met in both modes at SS, TT and FF | R13 (flow 53406dc) |
 | frozen | Hold, routed and extracted | >= 0 | +5.9 ps at FF (func, `u_write_port.s4_synth[90]` to `l5_data[90]`); met in both modes at every corner | R13 (flow 53406dc) |
 | frozen | Slew and capacitance | Liberty and SDC | within, both modes at every corner | R13 (flow 53406dc) |
@@ -45,50 +50,64 @@ The table gives each target of both levels against its measured figure.
 | frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 81,009 | R13 (flow 53406dc) |
 | frozen | Own checks on the final database | pass | all eleven pass: floorplan, scan shift and chains (24 chains, 16,709 flops), four-state RTL and final, SLVT 5.65%, clock gating, utilization, clock tree at SS and FF, latency, port delays (`runs/r13_own_checks.txt`) | R13 (flow 53406dc) |
 | frozen | Write-port busy, workload run | >= 90% | 95% | R13 (flow 53406dc) |
-| late change | Bench on the patched RTL, with its directed tests | pass | 16 of 16 bench items pass (release run of the late change) | R12 (2db97af) |
-| late change | Frozen cells in place | >= 95% | 99.11% up to legalization on the R12 database (1,854 cells changed) | R12 (flow 2db97af) |
-| late change | Trigger-to-capture growth | <= 2 cycles | 0 (3 cycles from the pins in both, RTL bench; `make check-trigger-latency`) | RTL and bench of 2db97af |
-| late change | Detailed routing | no marker | stopped at 541 markers after 8 passes (about 2 h) on the R12 database; not run on R13 | R12 (flow 2db97af) |
-| late change | Full sign-off | SIGNOFF PASS | not signed off: with no routed database, `signoff run signoff/pinhel_sgw_eco.toml --release` gives SIGNOFF FAIL with 6 checks passed (lock, size, design, bench, coverage, mutants on the patched RTL) and every layout check failed on the missing final database | R12 (2db97af) |
+| late change | Full sign-off, both modes | SIGNOFF PASS | `--release`: SIGNOFF PASS, 31 checks pass, nothing pending (`runs/release_1.0.txt`); the record run stopped in its faults check, killed for memory, after 29 checks had passed (section 3 of `runs/r14_late_change.rst`) | R14b (ECO stage 23a7111) |
+| late change | Setup, routed and extracted, every mode and corner | WNS >= 0 | +7.2 ps at SS (func, `u_tracker.fence_clear[2]` to `u_write_port.g_base[28]`), TNS 0; met in both modes at SS, TT and FF | R14b (ECO stage 23a7111) |
+| late change | Hold, routed and extracted | >= 0 | +4.3 ps at FF (func, `u_write_port.s4_synth[90]` to `l5_data[90]`); met in both modes at every corner | R14b (ECO stage 23a7111) |
+| late change | Slew and capacitance | Liberty and SDC | within, both modes at every corner (R14a: 17 pins over at SS, fixed at their cause) | R14b (ECO stage 23a7111) |
+| late change | Clocks: port skew and clock-pin slew | 47.1 ps (clk), 125 ps (hclk), 60 ps at TT | port skew 31.5 ps at SS (clk, 0 of 1,394 port registers over; 27.2 at TT, 24.6 at FF), 34.4 ps (hclk); clock-pin slew 53.4 ps at TT, 0 of 16,803 pins over | R14b (ECO stage 23a7111) |
+| late change | Outline, pins, pin order, macros unchanged | as frozen | kept (`[frozen]` check: ports, pins, pin order, outline; the placement check: 21 macros unchanged) | R14b (ECO stage 23a7111) |
+| late change | Frozen cells in place | >= 95% | 99.06% (97,239 of 98,158 frozen standard cells; 0 moved, 919 removed as dead; `make late-check-placement`) | R14b (ECO stage 23a7111) |
+| late change | Trigger-to-capture growth | <= 2 cycles | 0 (3 cycles from the pins, frozen and with the late change; `make check-trigger-latency`) | R14b (ECO stage 23a7111) |
+| late change | Register match, equivalence, bench, mutants, coverage, faults on the patched design | pass | pass: 17,180 of 17,190 next states proved equal, 0 differences in 64 random runs; 16 bench items including the trigger's directed tests, 24 gate-simulation runs, mutants 96.7% (95.0% control), coverage 99.5% lines and 99.1% branches, 18 of 18 faults caught (the frozen level's 17 and one in the trigger) | R14b (ECO stage 23a7111) |
+| late change | Routing, DRC, LVS | pass | pass; the route converged to 0 markers in 9 passes (109 min on 12 threads, 42.8 GB) | R14b (ECO stage 23a7111) |
 
 ## Status
 
 Closed: the specification with the review table, the Murphi models of the ordering rules
 and of the staging pool, the reference model, the full RTL with all 21 SRAMs and clock
 gates on every wide register bank, the testbench with its runs, mutants and coverage (the
-two surviving mutants are proved equivalent by `make prove-mutants`), and the frozen
-design: R13 passes every check of the sign-off command with nothing pending, and every
-own check on the same database. Its hand-off views are built (`make handoff`,
-`runs/r13_handoff.txt`), and the integration notes give their figures.
+two surviving mutants are proved equivalent by `make prove-mutants`), and both levels:
 
-R13 closed the last misses of R12 at their causes (`runs/r13_third_pass.rst`): synthesis
-keeps the 16 `u_write_port.s4_synth` flops that load a constant, the clock-tree stage
-takes delay buffers off the free registers' trunk while the worst port register is late
-and buffers slow clock leaves, and the ECO stage buffers the nets over their slew limit on
-the extracted parasitics and gives clock pins a buffer only over 64 ps at SS.
+- the frozen design: R13 passes every check of the sign-off command with nothing pending,
+  and every own check on the same database. R13 closed the last misses of R12 at their
+  causes (`runs/r13_third_pass.rst`).
+- the late change: specified (the fence-wait trigger, register 0x060, trace source 4), its
+  RTL, model and bench change as patches in `eco/`, and an ECO stage that copies the
+  changed registers' cones into the routed frozen database, sweeps dead cells, places
+  each new cell beside what it connects to with every frozen cell locked, repairs the
+  change only, legalizes it with a free site on either side and routes the design again.
+  R14b (`runs/r14_late_change.rst`) passes every check of the sign-off command with
+  nothing pending (release bars), keeps 99.06% of the frozen cells in place, and adds no
+  cycle to trigger-to-capture. R14a, its first route, reached 0 markers but failed three
+  checks, each fixed at its cause before R14b: `rst_n` drove a copied gate (the cone now
+  reads the port's buffer), 17 pins of the change were over the slew limit after routing
+  (the change is repaired to a 40% slew margin), and the planted bugs never reached the
+  patched copy (each is now built into it).
 
-Open, each with its figure in `signoff/pending` (project keys, no sign-off check of the
-frozen design is pending):
+The hand-off views and reports of both databases are built by make (`runs/r13_handoff.txt`,
+`runs/r14_handoff.txt`), and the integration notes give their figures.
 
-- the late change: specified, with its RTL, model and bench change as patches in `eco/`, an
-  ECO stage that copies the changed registers' cones into the routed database, places each
-  new cell beside what it connects to, repairs timing on the change only and routes the
-  design again. On the R12 database it kept 99.11% of the frozen cells in place; its route
-  went from 41,358 markers to 541 in eight passes and was stopped for time, so it has no
-  final database, views or sign-off. The stage now legalizes its cells with a free site on
-  either side (commit 5c3ad99), which legalized on the R12 database but has not been routed.
-  It has not been run on the R13 database.
-- `make signoff` as one command from a clean checkout has not been run; R13 ran its
-  frozen-level steps one by one (above).
+Open: nothing in the sign-off command. Not done: `make signoff` as one command from a
+clean checkout with an empty build folder. R13 and R14 ran its steps one by one, and the
+late change's record run was stopped twice by memory when run beside other sign-off
+runs, so `runs/signoff.csv` holds the late change's figures from a record run of the
+checks that give them (`--only`, see `runs/r14_late_change.rst`).
 
 ## Release 1.0
 
-Release 1.0 has not been made: a release needs both levels signed off, and the late change
-is not. On R13, `signoff run signoff/pinhel_sgw.toml --release` gives SIGNOFF PASS, 30
-checks pass (run beside the record run, see `runs/r13_signoff.txt`). The release run of
-the late change was last made on R12: SIGNOFF FAIL, no routed database of the late
-change. The R13 runs had no pending list; its two rows for the late change were added
-after them, and no release run has been made with them.
+Release 1.0 is commit a80e4e7; the commits after it add results and documents only. It
+holds the RTL of commit 4cf0795 with the late change's patch, the flow of commit 53406dc
+for the frozen design, and the late change's ECO stage and sign-off configuration of
+commits 23a7111 and 7581771. Its release runs, each with no pending list (`runs/release_1.0.txt`):
+
+- `signoff run signoff/pinhel_sgw.toml --release` on R13's database: **SIGNOFF PASS**, 30
+  checks pass.
+- `signoff run signoff/pinhel_sgw_eco.toml --release` on R14b's database: **SIGNOFF
+  PASS**, 31 checks pass.
+
+The release runs were made on the databases of R13 and R14b as built; `make signoff` from
+a clean checkout, which would rebuild both, was not run for this release (about seven
+hours on this machine).
 
 ## Tools
 
@@ -124,6 +143,6 @@ model` needs rumur from Debian's packages.
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD stage scripts and their make rules |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration, locked limits and the pending list (the late change's two open items; none of the frozen design's checks at R13) |
+| `signoff/` | sign-off configurations of both levels and their locked limits (no pending list: nothing is open at R13 and R14b) |
 | `doc/` | specification, interface specification, integration notes, review table, model check |
 | `runs/` | the runs table, one record per run that decided something, layout pictures |
