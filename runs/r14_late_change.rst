@@ -83,7 +83,7 @@ script that gave R14a's slow nets as 8 (they are 7) was corrected after R14b, so
 stage's inputs of the last commit differ from R14b's by that comment only.
 
 The ECO stage (6,958 s) repaired the change to the 40% slew margin and legalized 1,959
-cells (74 more than R14a: the slew buffers), with setup +11.5 ps at SS and hold -4.1 ps
+cells (74 more than R14a; their split between slew and timing repair was not read), with setup +11.5 ps at SS and hold -4.1 ps
 at FF on the estimate (the same frozen scan-input paths as in R14a). ``rst_n`` now drives
 only its input buffer. The route converged in nine passes, in 109 min at 42.8 GB peak::
 
@@ -118,6 +118,7 @@ Sign-off of R14b:
   level in ``runs/signoff.csv`` at that time.
 - ``signoff run signoff/pinhel_sgw_eco.toml --record --only
   bench,size,placement,routing,power,slack,constrained,exceptions``: the checks that give
-  the 15 recorded figures, run alone to write R14b's figures to ``runs/signoff.csv``.
+  the 15 recorded figures, run after the release run had ended (a CI run of the project
+  ran beside it), to write R14b's figures to ``runs/signoff.csv``.
   SIGNOFF PARTIAL (as any run with ``--only``), 8 of 8 checks pass, 15 figures written;
   they equal the release run's figures.
