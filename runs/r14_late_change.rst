@@ -83,9 +83,9 @@ script that gave R14a's slow nets as 8 (they are 7) was corrected after R14b, so
 stage's inputs of the last commit differ from R14b's by that comment only.
 
 The ECO stage (6,958 s) repaired the change to the 40% slew margin and legalized 1,959
-cells (74 more than R14a; their split between slew and timing repair was not read), with setup +11.5 ps at SS and hold -4.1 ps
-at FF on the estimate (the same frozen scan-input paths as in R14a). ``rst_n`` now drives
-only its input buffer. The route converged in nine passes, in 109 min at 42.8 GB peak::
+cells (74 more than R14a; their split between slew and timing repair was not read),
+with setup +11.5 ps at SS and hold -4.1 ps at FF on the estimate (the same frozen
+scan-input paths as in R14a). ``rst_n`` now drives only its input buffer. The route converged in nine passes, in 109 min at 42.8 GB peak::
 
    39,045  6,402  5,000  311  77  23  12  12  0      (markers after each pass)
 

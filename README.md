@@ -98,7 +98,8 @@ checks that give them (`--only`, see `runs/r14_late_change.rst`).
 Release 1.0 is commit a80e4e7; the commits after it add results and documents only. It
 holds the RTL of commit 4cf0795 with the late change's patch, the flow of commit 53406dc
 for the frozen design, and the late change's ECO stage and sign-off configuration of
-commits 23a7111 and 7581771. Its release runs, each with no pending list (`runs/release_1.0.txt`):
+commits 23a7111 and 7581771. Its release runs, each with no pending list
+(`runs/release_1.0.txt`):
 
 - `signoff run signoff/pinhel_sgw.toml --release` on R13's database: **SIGNOFF PASS**, 30
   checks pass.
