@@ -87,8 +87,9 @@ two surviving mutants are proved equivalent by `make prove-mutants`), and both l
 The hand-off views and reports of both databases are built by make (`runs/r13_handoff.txt`,
 `runs/r14_handoff.txt`), and the integration notes give their figures.
 
-Open: nothing in the sign-off command. Not done: `make signoff` as one command from a
-clean checkout with an empty build folder. R13 and R14 ran its steps one by one, and the
+Open: nothing in the sign-off command. Not done, and listed in `signoff/pending` under a
+project key: `make signoff` as one command from a clean checkout with an empty build
+folder. R13 and R14 ran its steps one by one, and the
 late change's record run was stopped twice by memory when run beside other sign-off
 runs, so `runs/signoff.csv` holds the late change's figures from a record run of the
 checks that give them (`--only`, see `runs/r14_late_change.rst`).
@@ -108,7 +109,8 @@ commits 23a7111 and 7581771. Its release runs, each with no pending list
 
 The release runs were made on the databases of R13 and R14b as built; `make signoff` from
 a clean checkout, which would rebuild both, was not run for this release (about seven
-hours on this machine).
+hours on this machine). Both release runs ran with no pending list; its one project row was
+added after them, and no release run has been made with it.
 
 ## Tools
 
@@ -144,6 +146,6 @@ model` needs rumur from Debian's packages.
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD stage scripts and their make rules |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configurations of both levels and their locked limits (no pending list: nothing is open at R13 and R14b) |
+| `signoff/` | sign-off configurations of both levels, their locked limits, and the pending list (one project row: `make signoff` from a clean checkout not run; no check of either level is open at R13 and R14b) |
 | `doc/` | specification, interface specification, integration notes, review table, model check |
 | `runs/` | the runs table, one record per run that decided something, layout pictures |
