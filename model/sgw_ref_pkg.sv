@@ -473,7 +473,7 @@ package sgw_ref_pkg;
       bit [127:0] d;
       bit [127:0] s;
       sgw_txn     t;
-      bit [32:0]  sum;
+      longint unsigned sum;
       int         count;
       bit         chain_done;
 
@@ -509,9 +509,9 @@ package sgw_ref_pkg;
           end
           t.seg_destination.push_back(s[63:0]);
           t.seg_length.push_back(s[95:64]);
-          sum = sum + {1'b0, s[95:64]};
+          sum = sum + 64'(s[95:64]);
         end
-        if (t.status == STATUS_OK && sum != t.length) t.status = STATUS_DESCRIPTOR;
+        if (t.status == STATUS_OK && sum != 64'(t.length)) t.status = STATUS_DESCRIPTOR;
         if (t.status != STATUS_OK) begin
           t.end_flag = 1'b1;
           break;

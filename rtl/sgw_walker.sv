@@ -317,7 +317,7 @@ module sgw_walker #(
   logic               head_last;
   logic [4:0]         head_count;
   logic [3:0]         seg_index;
-  logic [32:0]        length_sum;
+  logic [35:0]        length_sum;      // 16 segments of up to 2^32-1 bytes
   logic [15:0][63:0]  seg_addr;
   logic [15:0][31:0]  seg_length;
   logic [26:0]        bound_lines;
@@ -392,7 +392,7 @@ module sgw_walker #(
     if (!rst_n || head_load) begin
       length_sum <= '0;
     end else begin
-      length_sum <= length_sum + 33'(desc_length);
+      length_sum <= length_sum + 36'(desc_length);
     end
   end
 
@@ -659,7 +659,7 @@ module sgw_walker #(
         end
         W_CHECK_SUM: begin
           expect_head <= 1'b1;
-          if (length_sum != {1'b0, head_length}) begin
+          if (length_sum != 36'(head_length)) begin
             status     <= 2'd1;
             chain_ends <= 1'b1;
             state      <= W_TXN_WRITE;
