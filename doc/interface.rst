@@ -184,8 +184,8 @@ the order in which they are applied, are listed in the following table.
 
 A transaction that fails a check issues no media write and gets a completion with that
 status, in its place in the completion order. After a STATUS 1 completion, the rest of the
-chain is not read, and the block goes on with the next command. The length sum is kept to
-33 bits, so it cannot wrap.
+chain is not read, and the block goes on with the next command. The length sum is 36 bits
+wide, enough for 16 segments of 2\ :sup:`32`-1 bytes, so it cannot wrap.
 
 3.4 Completions
 ---------------

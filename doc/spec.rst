@@ -799,4 +799,10 @@ called for it. The outline above stays fixed through them.
    4cf0795  The CRC lane partials of the old line and of the    Placed timing ended on the
             header and commit lanes are registered and summed   return valid selecting 256
             apart                                               partial bits across the die
+   5024c9f  The walker's length sum is 36 bits wide instead of  In a failing testbench case a
+            33, so it cannot wrap                               malformed chain whose segment
+                                                                lengths wrapped the 33-bit sum
+                                                                passed the length check, wrote
+                                                                outside its segments and hung
+                                                                the log
    ======== =================================================== ===============================
