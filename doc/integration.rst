@@ -276,10 +276,14 @@ After ``rst_n`` the block's transaction and record sequence numbers restart at 0
 log contents would be mistaken for new records. Before new traffic, software must:
 
 1. Wait until STATUS.DRAIN reads 0.
-2. Run recovery over the log region (Pinhel-SGW interface specification, section 5.6).
-3. Clear the log region, so that no old header or commit record has a valid MAGIC and CRC.
+2. Run recovery (Pinhel-SGW interface specification, section 5.6) over every region that
+   the log has used since it was last cleared. The registers show their reset values after
+   ``rst_n``, so software keeps the region it set.
+3. Clear each of those regions, so that no old header or commit record has a valid MAGIC
+   and CRC.
 4. If the region is to change, clear CTRL.ENABLE, write LOG_BASE_LO, LOG_BASE_HI and
-   LOG_SIZE while STATUS.IDLE is 1, and set CTRL.ENABLE again.
+   LOG_SIZE while STATUS.IDLE is 1, and set CTRL.ENABLE again. The new region must hold no
+   valid header or commit record.
 
 CTRL.ENABLE is 1 after reset, so the host must hold back commands until these steps are
 done. An ``hresetn`` alone keeps the registers and the clk domain running. An AHB write cut

@@ -354,8 +354,11 @@ modulo 2\ :sup:`32` from the oldest) is undone, by writing its N old lines from 
 to lines D to D+N-1, in decreasing SEQUENCE order. Headers of transactions K or below are
 ignored. After recovery, every transaction is either wholly applied or wholly absent, and
 every transaction whose completion was returned is applied. The block itself never runs
-recovery. After ``rst_n`` the numbers restart at 0, so recovery must run, and the log region
-be cleared, before new traffic follows a reset.
+recovery.
+
+After ``rst_n`` the numbers restart at 0, so before new traffic follows a reset, every
+region that the log has used since it was last cleared is recovered and cleared. The
+registers show their reset values after ``rst_n``, so software keeps the region it set.
 
 6 Ordering rules
 ================

@@ -77,8 +77,8 @@ The block never runs recovery. After a power loss, software reads the log region
 the record headers and commit records whose MAGIC and CRC are right, and undoes the
 records of uncommitted transactions in decreasing sequence order (Pinhel-SGW interface
 specification, section 5.6). Each transaction is then wholly applied or wholly absent.
-Sequence and transaction numbers restart at 0 after ``rst_n``, so recovery must run and
-the log region must be cleared before new traffic follows a reset.
+Sequence and transaction numbers restart at 0 after ``rst_n``, so the log must be recovered
+and cleared before new traffic follows a reset, as that section gives.
 
 1.5 Special cases
 -----------------
@@ -605,7 +605,9 @@ after the cycle that it describes. The tracker's word is given in the following 
    47:40  ``fence_clear``   open records whose fence has cleared
    55:48  ``data_ready``    records offering data to the write port
    63:56  ``rec_valid``     open records
-   70:64  ``free_count``    free write tags
+   70:64  ``free_count``    free write tags, not counting the up to two held in
+                            the free-tag queue (WRITE_TAGS-2 when every tag is
+                            free)
    74:71  ``oldest``        oldest record slot
    78:75  ``alloc_ptr``     next record slot to allocate
    85:79  ``log_pending``   outstanding log writes of the oldest record
