@@ -106,8 +106,10 @@ sampled at the pins, so an output may be accepted one cycle after ready rises.
 3.1 Host command
 ----------------
 
-A command is accepted in a cycle with ``cmd_valid`` and ``cmd_ready`` both high. The block
-holds up to four commands and walks their chains one after another, in acceptance order.
+A command is accepted in a cycle with ``cmd_valid`` and ``cmd_ready`` both high.
+``cmd_valid`` and ``cmd_data`` are held until the command is accepted. The block holds up to
+four commands, the one being walked included, and walks their chains one after another, in
+acceptance order.
 ``cmd_ready`` is 0 while ``CTRL.ENABLE`` is 0, while the clk domain is in reset and during
 the drain window after it.
 
@@ -153,7 +155,7 @@ beyond a link or the end of the chain, and discards what it does not use.
 A chain is a sequence of transactions. A transaction is one head followed by exactly
 COUNT segments. A link may stand anywhere, also between a head and its segments, and the
 walk goes on at its ADDRESS. The chain ends after the last segment of a transaction whose
-head has LAST set.
+head has LAST set. A chain must not loop, since links are followed without limit.
 
 The data of a transaction is taken in order from the source buffer. Segment j receives
 source bytes starting at source offset equal to the sum of the lengths of segments 0 to j-1.
@@ -199,7 +201,8 @@ commit record of its transaction is persistent.
    ========= ============= =================================================================
    Bits      Field         Meaning
    ========= ============= =================================================================
-   15:0      TAG           transaction tag of the head; 0 if no head was read
+   15:0      TAG           tag of the transaction's head, also when that head fails a
+                           check; 0 if no head was read for it
    31:16     COMMAND_ID    from the command
    35:32     STATUS        0 OK, 1 descriptor error, 2 log region too small
    36        END           1 on the last completion of the command
@@ -217,7 +220,8 @@ controller returns every accepted read exactly once, in request order, with
 ``mrs_valid`` high for one cycle, the request's tag on ``mrs_tag`` and the line on
 ``mrs_data``, at most MAX_READ_LATENCY cycles after acceptance and at most one return per
 cycle. ``mrs_*`` has no ready: the block issues a read only when it has room for the
-return. At most 64 reads are outstanding, and a read tag is not reused before its return.
+return. At most 64 reads are outstanding. A read tag is presented again only after the
+cycle of its return.
 
 A read returns the line with the effect of every write accepted before it and of no write
 accepted after it (the media controller orders accepted writes and reads of one line in
@@ -232,7 +236,8 @@ A write is accepted when ``mw_valid`` and ``mw_ready`` are both high. It writes 
 ``mw_data`` whose ``mw_be`` bit is 1 into line ``mw_addr``. Log lines, record headers and
 commit records are written with all 64 byte enables set. Data writes have the byte enables of
 the part of the line that the segment covers, a single contiguous range. The tag is held by
-the write from its acceptance until its acknowledge, and is not presented again before that.
+the write from its acceptance until its acknowledge. A write tag is presented again only
+after the cycle of its acknowledge.
 
 4.3 Flush and acknowledge
 -------------------------
@@ -259,9 +264,10 @@ take effect in their acceptance order.
 
 The log is a circular region of LOG_SIZE lines starting at line address LOG_BASE (both in
 registers). A log position is an offset from 0 to LOG_SIZE-1, and position p is media
-line LOG_BASE + p. The head is the position of the next log line to be written, and the
-tail the first position still in use. Both start at 0 after ``rst_n`` and after a write to
-LOG_BASE or LOG_SIZE.
+line LOG_BASE + p. LOG_BASE + LOG_SIZE must not exceed 2\ :sup:`58`. The head is the
+position after the space reserved for the newest record, its header and, for a
+transaction's last record, its commit record included. The tail is the first position
+still in use. Both start at 0 after ``rst_n`` and after a write to LOG_BASE or LOG_SIZE.
 
 5.2 Records
 -----------
@@ -301,8 +307,8 @@ checks gets the next transaction number. Both count from 0 after ``rst_n`` and w
 
 When every data write of a transaction is acknowledged, and the commit record of the
 previous transaction is acknowledged, the block writes the transaction's commit record to
-the next log position. The commit records are thus written, and made persistent, in
-transaction order.
+the log position after the header of the transaction's last record, reserved with that
+record. The commit records are thus written, and made persistent, in transaction order.
 
 .. table:: Commit record (one line)
 
@@ -371,11 +377,12 @@ The block keeps these rules at all times.
 - R2: the commit record of a transaction waits for the acknowledge of every data write of
   the transaction and of the previous transaction's commit record. A completion waits for
   the acknowledge of its commit record, and completions are returned in transaction order.
-- R3: a write tag is not presented again before its acknowledge. ``pf_flush`` is high in
-  every cycle that follows an accepted write.
-- R4: an old-line read or a source-line read of line X is not presented while an earlier
-  transaction that covers X has not yet had its write to X accepted, whether or not that
-  write is staged. Records of one transaction are not held against each other.
+- R3: a write tag is presented again only after the cycle of its acknowledge (section 4.2).
+  ``pf_flush`` is high in every cycle that follows an accepted write.
+- R4: an old-line read or a source-line read of line X, where an earlier transaction
+  covers X, is presented only in a cycle after that transaction's write to X is accepted,
+  whether or not that write is staged. Records of one transaction are not held against
+  each other.
 - R5: a transaction whose log bound exceeds the region gets a STATUS 2 completion before
   anything of it is written. A full log stalls the walk.
 - R6: after a power loss at any cycle and recovery as in section 5.6, every transaction is

@@ -51,10 +51,11 @@ processed in these steps:
 5. The new lines are written from staging with their byte enables.
 
 When the data writes of a transaction and the previous transaction's commit record are
-acknowledged, the log builder writes the transaction's commit record to the next log
-position. The completion is returned once the commit record is acknowledged. An aligned
-4 KiB transaction therefore costs 130 write cycles (64 old lines, the header, 64 data
-lines and the commit record) and 128 line reads, plus its share of the descriptor reads.
+acknowledged, the log builder writes the transaction's commit record in the log line
+reserved with its last record. The completion is returned once the commit record is
+acknowledged. An aligned 4 KiB transaction therefore costs 130 write cycles (64 old lines,
+the header, 64 data lines and the commit record) and 128 line reads, plus its share of the
+descriptor reads.
 
 1.3 Log
 -------
@@ -129,15 +130,15 @@ keeps each rule and how.
        trigger in transaction order. The completion logic waits for the commit record's
        acknowledge.
    * - R3
-     - A write tag is not reused before its acknowledge. ``pf_flush`` is high in the
-       cycle after any accepted write.
+     - A write tag is presented again only after the cycle of its acknowledge.
+       ``pf_flush`` is high in the cycle after any accepted write.
      - The tracker's tag table holds a pending bit per tag, and the free-tag allocator
        hands out only free tags. Flush generation follows acceptance at the pins, not the
        grant, so writes held back by ``mw_ready`` are covered too.
    * - R4
-     - An old-line or source-line read of line X waits while an earlier open transaction
-       covers X and its write to X has not been accepted, whether or not that write is
-       staged.
+     - An old-line or source-line read of line X, where an earlier open transaction
+       covers X, is presented only in a cycle after that transaction's write to X is
+       accepted, whether or not that write is staged.
      - The tracker's hazard check compares each old-line and source-line read with the
        open transactions and holds it at the read scheduler. Without the check on source
        lines, a transaction that copies a line which an earlier transaction is about to
