@@ -192,10 +192,11 @@ interface specification, section 4).
 - The acknowledge arrives late in the cycle (610 ps input delay) and ``pf_flush`` is
   sampled early (610 ps output delay), as the persist budget assumes.
 
-The media controller must not be reset with the block. After ``rst_n`` is released the
-block raises ``pf_flush`` once and ignores acknowledges and read returns for DRAIN_CYCLES
-(128) cycles before it accepts a command. The controller must finish every read and
-acknowledge every write that it accepted before the reset within that window.
+The media controller must not be reset with the block. When the clk logic leaves reset
+after ``rst_n`` rises (Pinhel-SGW interface specification, section 8), the block raises
+``pf_flush`` once and ignores acknowledges and read returns for DRAIN_CYCLES (128) cycles
+before it accepts a command. The controller must finish every read and acknowledge every
+write that it accepted before the reset within that window.
 
 7 Scan
 ======

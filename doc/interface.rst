@@ -41,7 +41,7 @@ register.
    READ_TAGS              64        outstanding media reads, values 0 to 63 on ``mrq_tag``
    MAX_READ_LATENCY       64        cycles from an accepted read request to its return, at most
    ACK_BOUND              60        cycles from a covering flush to the acknowledge, at most
-   DRAIN_CYCLES           128       cycles after ``rst_n`` release in which the media ports drain
+   DRAIN_CYCLES           128       drain window after a clk reset, in cycles (section 8)
    MAX_SEGMENTS           16        segments in one transaction
    RECORD_LINES           64        destination lines in one log record, at most
    ====================== ========= ============================================================
@@ -442,7 +442,12 @@ persist round trip at ACK_BOUND. Such a transaction costs 130 write cycles: 64 o
 its header, 64 data lines and the commit record.
 
 The write port serves, in this order of priority: the commit record, data lines of
-fence-cleared records (oldest record first), and log lines and headers.
+fence-cleared records (oldest record first), and log lines and headers. Before the arbiter,
+the commit record's CRC takes the CRC unit only in a cycle without an old-line return. With
+no old line returning, the commit record is presented on ``mw_*`` about 14 cycles after the
+last acknowledge that it waits for (R2) is at the pins, and each cycle with an old-line
+return adds one. Under 4 KiB load the commit record thus reaches the port up to about 37
+cycles after it is due, and data lines of younger records go first meanwhile.
 
 8 Resets
 ========
@@ -467,8 +472,8 @@ domain running.
                                           ``pf_ack_*`` and ``mrs_*`` are ignored; registers
                                           return to their reset values; every command,
                                           transaction and tag is dropped
-   first DRAIN_CYCLES cycles after        ``pf_flush`` is high in the first of them;
-   ``rst_n`` release                      acknowledges and read returns are ignored;
+   first DRAIN_CYCLES cycles after the    ``pf_flush`` is high in the first of them;
+   clk logic leaves reset                 acknowledges and read returns are ignored;
                                           ``cmd_ready``, ``mrq_valid`` and ``mw_valid`` stay
                                           0; STATUS.DRAIN is 1
    AHB access while the clk domain is in  ERROR response; a write has no effect. An access
@@ -497,7 +502,8 @@ The registers are reached over AHB-Lite on hclk. Each access crosses to the clk 
 back, so ``ahb_hreadyout`` is low for several cycles. Only word transfers (``ahb_hsize``
 = 2) are supported. Any other size gets an ERROR response and has no effect.
 ``ahb_haddr[1:0]`` is ignored. An address that is not listed reads 0 and ignores writes,
-with an OKAY response. The ERROR response takes two cycles, as AHB-Lite requires.
+with an OKAY response. Bits outside the listed fields read 0 and ignore writes. The ERROR
+response takes two cycles, as AHB-Lite requires.
 
 .. table:: Register map
 
@@ -506,7 +512,10 @@ with an OKAY response. The ERROR response takes two cycles, as AHB-Lite requires
    ======= ================ ===== ============= ==============================================
    0x000   ID               RO    0x53475701    block identifier
    0x004   CTRL             RW    0x00000001    [0] ENABLE: accept commands
-   0x008   STATUS           RO    --            [0] IDLE: no command or transaction open;
+   0x008   STATUS           RO    --            [0] IDLE: 1 once the last completion has
+                                                been accepted and no command is queued
+                                                (descriptor lines read ahead may still be
+                                                returning);
                                                 [1] LOG_STALL: the walk waits for log space;
                                                 [2] DRAIN: drain window after ``rst_n``
    0x00C   WRITE_TAGS       RO    WRITE_TAGS    the parameter's value
@@ -536,7 +545,8 @@ with an OKAY response. The ERROR response takes two cycles, as AHB-Lite requires
 Writes to LOG_BASE_LO, LOG_BASE_HI and LOG_SIZE take effect only while STATUS.IDLE is 1 and
 CTRL.ENABLE is 0; at other times they are ignored. A write that takes effect sets the head
 and tail to 0. Clearing CTRL.ENABLE stops the acceptance of commands; the transactions
-already accepted run to their completions.
+already accepted run to their completions. A write to CTRL takes effect before the access
+completes on AHB, and commands may be taken or refused from its start.
 
 10 Trace
 ========
@@ -552,16 +562,18 @@ ARMED falls and DONE rises. Writing TRACE_INDEX while ARMED is 0 loads the word 
 index into TRACE_DATA0 to TRACE_DATA3; while ARMED is 1 the data registers are not
 changed.
 
-Each source word holds pin events of one cycle, after a fixed delay.
+Each source word holds pin events of one cycle, after a fixed delay. The tag and address
+fields of sources 0 and 1 show the pins in every cycle, also without the valid bit.
 
 .. table:: Trace sources
 
    ====== ================ ==========================================================================
    Source Name             Word
    ====== ================ ==========================================================================
-   0      write port       [0] write accepted; [7:1] its tag; [65:8] its address; [66] ``pf_flush``;
-                           [67] ``pf_ack_valid``; [74:68] ``pf_ack_tag``; others 0
-   1      read port        [0] read request accepted; [6:1] its tag; [64:7] its address;
+   0      write port       [0] write accepted; [7:1] ``mw_tag``; [65:8] ``mw_addr``;
+                           [66] ``pf_flush``; [67] ``pf_ack_valid``; [74:68] ``pf_ack_tag``;
+                           others 0
+   1      read port        [0] read request accepted; [6:1] ``mrq_tag``; [64:7] ``mrq_addr``;
                            [65] ``mrs_valid``; [71:66] ``mrs_tag``; others 0
    2      tracker          tracker state, listed in the specification
    3      walker           walker state, listed in the specification
@@ -604,7 +616,8 @@ presented. A waiting fence is over when q - h >= COUNT. A fence is over in some 
 exactly when D > COUNT, and it is first over in cycle h + COUNT.
 
 A fence is timed only while FENCE_TRIGGER.ENABLE is 1. Every header accepted after the
-write that sets ENABLE has completed on AHB starts a timed wait. A write that clears ENABLE
+write that sets ENABLE has completed on AHB starts a timed wait, and a header accepted
+while that write is in progress may or may not start one. A write that clears ENABLE
 ends every timed wait before the write completes, and those fences stay untimed when
 ENABLE is set again. Acknowledges that the block ignores (section 6) do not end a wait.
 

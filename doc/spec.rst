@@ -419,13 +419,13 @@ transfer while the logic behind it is in reset. On leaving reset, each side of t
 register handshake takes its peer's synchronized toggle as its last-seen value, so a
 request cut by a reset is neither lost nor executed twice.
 
-The media controller is not reset with the block. After ``rst_n`` is released the block
-raises ``pf_flush`` once and then ignores acknowledges and read returns for DRAIN_CYCLES
-(128 cycles) before it accepts a command. The window is 64 cycles for the flush, the
-60-cycle acknowledge bound and the port registers, plus MAX_READ_LATENCY (64 cycles). It
-keeps an acknowledge for a write accepted before the reset from clearing a fence of a new
-write that holds the same tag. The port behaviour in and after each reset is given in the
-Pinhel-SGW interface specification, section 8.
+The media controller is not reset with the block. When the clk logic leaves reset after
+``rst_n`` rises, the block raises ``pf_flush`` once and then ignores acknowledges and read
+returns for DRAIN_CYCLES (128 cycles) before it accepts a command. The window is 64 cycles
+for the flush, the 60-cycle acknowledge bound and the port registers, plus
+MAX_READ_LATENCY (64 cycles). It keeps an acknowledge for a write accepted before the
+reset from clearing a fence of a new write that holds the same tag. The port behaviour in
+and after each reset is given in the Pinhel-SGW interface specification, section 8.
 
 7 Port timing budgets
 =====================
