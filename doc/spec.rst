@@ -638,7 +638,8 @@ The walker's word, source 3, is given in the following table.
    23:21   ``log_open``          records holding log-buffer space
    31:24   ``pf_count``          descriptors held in the prefetch SRAMs
    47:32   ``head_tag``          tag of the transaction being walked
-   79:48   ``desc_addr``         descriptor address, bits 31:0
+   79:48   ``desc_addr``         ADDRESS field of the last descriptor read for
+                                 decode, bits 31:0
    86:80   ``logbuf_free``       free log-buffer lines
    93:87   ``stage_free``        free staging lines
    97:94   ``old_ptr``           record slot of the old-line reads
