@@ -78,8 +78,9 @@ The block never runs recovery. After a power loss, software reads the log region
 the record headers and commit records whose MAGIC and CRC are right, and undoes the
 records of uncommitted transactions in decreasing sequence order (Pinhel-SGW interface
 specification, section 5.6). Each transaction is then wholly applied or wholly absent.
-Sequence and transaction numbers restart at 0 after ``rst_n``, so the log must be recovered
-and cleared before new traffic follows a reset, as that section gives.
+Sequence and transaction numbers restart at 0 after ``rst_n``, so every region that the log
+has used since it was last cleared must be recovered and cleared before new traffic follows
+a reset (same section).
 
 1.5 Special cases
 -----------------
