@@ -115,15 +115,13 @@ include flow/handoff.mk
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# CI judges the constraints on the scan-inserted floorplan, which skips the
-# 14 minutes of global placement. Its tap rule then sees the rows only; the
-# whole sign-off judges the placed cells, and the floorplan check runs there.
-FLOW_EARLY := $(FLOW_BUILD)/4_scan.odb
+# CI judges the placed database. Global placement stitches the scan chains,
+# so only from there on do the scan ports reach the flops, and only placed
+# cells give the tap rule more than the rows to judge.
+early: place
+	signoff run $(CONFIG) --early $(FLOW_PLACED)
 
-early: scan
-	signoff run signoff/pinhel_sgw.toml --early $(FLOW_EARLY)
-
-flow-ci: early
+flow-ci: early check-floorplan
 
 # ============================================================================
 # Sign-off from a clean build

@@ -19,7 +19,7 @@ fail() {
 # Function and flow side by side
 # ============================================================================
 
-# The function checks and the flow through scan insertion share nothing, so they
+# The function checks and the flow through placement share nothing, so they
 # run at once on separate cores; each keeps its log, which is printed when it
 # fails. Both are waited for, so that one run reports both.
 mkdir -p build/ci
@@ -31,8 +31,8 @@ echo "== lock, design, bench, mutants and coverage (log $function_log)"
     --out build/signoff/ci-bench ) > $function_log 2>&1 &
 function_pid=$!
 
-echo "== flow through scan insertion and early sign-off (log $flow_log)"
-( make flow-ci FLOW_CPUS=0-7 ) > $flow_log 2>&1 &
+echo "== flow through placement, early sign-off and floorplan check (log $flow_log)"
+( taskset -c 0-7 make -j2 flow-ci FLOW_CPUS=0-7 ) > $flow_log 2>&1 &
 flow_pid=$!
 
 status=0
@@ -43,7 +43,7 @@ if ! wait $function_pid; then
 fi
 if ! wait $flow_pid; then
   tail -n 60 $flow_log
-  echo "CI: flow through scan insertion or early sign-off failed"
+  echo "CI: flow through placement, early sign-off or floorplan check failed"
   status=1
 fi
 [ $status -eq 0 ] || fail "see the logs above"
