@@ -13,7 +13,7 @@ ECO_DESIGN      := eco/design.json
 LATE_STAGE      := $(if $(filter 0,$(LATE_ECO_ROUTE)),late_eco_placed,9_eco)
 
 .PHONY: late-frozen late-synth late-changes late-eco late-final late-gds late-check-placement \
-        check-trigger-latency
+        check-trigger-latency late-early
 
 # ============================================================================
 # Frozen design
@@ -36,6 +36,13 @@ endif
 # follow the frozen netlist's.
 late-synth: eco-rtl
 	$(MAKE) --no-print-directory synth FLOW_DESIGN=$(ECO_DESIGN) FLOW_BUILD=$(ECO_BUILD)
+
+# The late change is placed only as an ECO on the routed frozen database, so
+# CI gives the early sign-off its synthesized netlist. No tap is judged there,
+# and the scan ports are the RTL's, which reach no flop until the ECO splices
+# the new flops into the frozen chains.
+late-early: late-synth
+	signoff run $(ECO_CONFIG) --early $(ECO_BUILD)/1_synth.v
 
 late-changes: late-frozen late-synth
 	FLOW_BUILD=$(ECO_BUILD) ECO_FROZEN=$(ECO_FROZEN) $(FLOW_RUN) late_changes $(ECO_BUILD)/late_cones.json \
