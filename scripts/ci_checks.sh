@@ -10,6 +10,10 @@ cd "$(dirname "$0")/.."
 
 config=signoff/pinhel_sgw.toml
 
+# Cores of the flow and of the other jobs
+flow_cpus=${CI_FLOW_CPUS:-0-7}
+check_cpus=${CI_CHECK_CPUS:-8-14}
+
 fail() {
   echo "CI FAIL: $1"
   exit 1
@@ -28,17 +32,17 @@ flow_log=build/ci/flow.log
 function_log=build/ci/function.log
 late_log=build/ci/late.log
 
-echo "== flow through placement, early sign-off and floorplan check (log $flow_log)"
-( taskset -c 0-7 make -j2 flow-ci FLOW_CPUS=0-7 ) > $flow_log 2>&1 &
+echo "== flow through placement, early sign-off and floorplan check (log $flow_log, cores $flow_cpus)"
+( taskset -c "$flow_cpus" make -j2 flow-ci FLOW_CPUS="$flow_cpus" ) > $flow_log 2>&1 &
 flow_pid=$!
 
-echo "== lock, design, bench, mutants and coverage (log $function_log)"
-( taskset -c 8-14 signoff run $config --only lock,design,bench,mutants,coverage \
+echo "== lock, design, bench, mutants and coverage (log $function_log, cores $check_cpus)"
+( taskset -c "$check_cpus" signoff run $config --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-bench ) > $function_log 2>&1 &
 function_pid=$!
 
-echo "== late change: synthesis and early sign-off of its netlist (log $late_log)"
-( taskset -c 8-14 make late-early FLOW_CPUS=8-14 ) > $late_log 2>&1 &
+echo "== late change: synthesis and early sign-off of its netlist (log $late_log, cores $check_cpus)"
+( taskset -c "$check_cpus" make late-early FLOW_CPUS="$check_cpus" ) > $late_log 2>&1 &
 late_pid=$!
 
 status=0
