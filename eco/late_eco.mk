@@ -39,8 +39,8 @@ late-synth: eco-rtl
 
 # The late change is placed only as an ECO on the routed frozen database, so
 # CI gives the early sign-off its synthesized netlist. No tap is judged there,
-# and the scan ports are the RTL's, which reach no flop until the ECO splices
-# the new flops into the frozen chains.
+# and the scan ports reach no flop, since the chains exist only in the frozen
+# database that the ECO changes.
 late-early: late-synth
 	signoff run $(ECO_CONFIG) --early $(ECO_BUILD)/1_synth.v
 
