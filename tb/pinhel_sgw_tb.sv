@@ -381,6 +381,10 @@ module pinhel_sgw_tb;
   longint    latency_deadline [$];
   int     crash_checks;
 
+  // Writes by kind and completions taken
+  longint      kind_writes [5];
+  logic [63:0] completions_taken [$];
+
   // Trace events per cycle
   bit           trace_log_on;
   logic [127:0] trace_events0 [longint];
@@ -921,6 +925,7 @@ module pinhel_sgw_tb;
     w.accepted = cycle;
     next_write_id++;
     writes_total++;
+    kind_writes[w.kind]++;
     last_progress = cycle;
     tag_owner[w.tag] = w;
     window.push_back(w);
@@ -1425,6 +1430,7 @@ module pinhel_sgw_tb;
     if (judge && s_cpl_valid) begin
       if (cpl_pending && s_cpl_data !== last_cpl_data) fail("cpl_data changed while cpl_valid was held");
       if (!cpl_pending) check_completion(s_cpl_data);
+      if (s_cpl_ready) completions_taken.push_back(s_cpl_data);
       if (s_cpl_ready && epoch_valid && next_completion < model.txns.size()) begin
         sgw_txn t;
         t = model.txns[next_completion];

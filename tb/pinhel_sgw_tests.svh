@@ -573,6 +573,152 @@
     set_traffic(90, 90, 80, 1, 32, 4, 60);
   endtask
 
+  // Chain that starts on a line, without links or noise in ignored fields
+  function automatic sgw_chain_writer plain_chain();
+    sgw_chain_writer c;
+    c              = new_chain();
+    c.position     = c.position & ~64'h3F;
+    c.link_percent = 0;
+    c.noisy        = 1'b0;
+    return c;
+  endfunction
+
+  function automatic bit [63:0] completion_word(bit [15:0] tag, bit [15:0] command_id, int status, bit last);
+    return {27'h0, last, 4'(status), command_id, tag};
+  endfunction
+
+  function automatic int lines_read(addr_t start, int bytes);
+    int count;
+    count = 0;
+    for (addr_t x = start >> 6; x <= (start + 64'(bytes) - 1) >> 6; x++) begin
+      if (last_return.exists(x)) count++;
+    end
+    return count;
+  endfunction
+
+  // The chain at wrap_chain must end in one STATUS 1 completion for COMMAND_ID
+  // 0x5A5A and TAG 0x1234, without a write. The plain command queued behind it
+  // is walked as usual and makes every write seen. A transaction after the
+  // failing one in its chain (skipped_source, 0 for none) is never read.
+  task automatic length_sum_case(input string name, input addr_t wrap_chain, input addr_t skipped_source,
+                                 input addr_t skipped_destination);
+    sgw_chain_writer c;
+    addr_t           plain;
+    addr_t           dsts [$];
+    int unsigned     lens [$];
+    bit [15:0]       command_id;
+    int              lines;
+    int              first_txn;
+    int              first_taken;
+    int              saved_limit;
+    longint          start_writes [5];
+    longint          written [5];
+    bit [63:0]       expected [$];
+    bit [63:0]       taken [$];
+    bit [31:0]       status;
+    string           shown;
+    int              skipped_lines;
+
+    check_begin(name);
+    c     = plain_chain();
+    plain = c.position;
+    dsts  = '{new_destination(200, 17)};
+    lens  = '{150};
+    c.transaction(new_source(150, 21), 16'h5A5B, dsts, lens, 1'b1);
+    lines      = int'(((dsts[0] + 149) >> 6) - (dsts[0] >> 6)) + 1;
+    command_id = next_command_id();
+    expected   = '{64'h0000_0011_5A5A_1234, completion_word(16'h5A5B, command_id, STATUS_OK, 1'b1)};
+
+    first_txn    = model.txns.size();
+    first_taken  = completions_taken.size();
+    start_writes = kind_writes;
+    issue(wrap_chain, 16'h5A5A);
+    issue(plain, command_id);
+    if (model.txns.size() != first_txn + 2 || model.txns[first_txn].status != STATUS_DESCRIPTOR ||
+        !model.txns[first_txn].end_flag) begin
+      fail($sformatf("%s: the model gives status %0d and END %0d, %0d transactions for the two commands",
+                     name, model.txns[first_txn].status, model.txns[first_txn].end_flag,
+                     model.txns.size() - first_txn));
+    end
+
+    // The bench's own progress check is held off until the outcome is
+    // printed, since on a stall it would end the run first
+    saved_limit    = progress_limit;
+    progress_limit = 0;
+    while (!(completions_taken.size() >= first_taken + 2 && tag_owner.size() == 0 && read_queue.size() == 0) &&
+           cycle - last_progress < 2000) begin
+      @(posedge clk);
+    end
+    wait_cycles(64);
+
+    // Completions at the pins
+    shown = "";
+    for (int k = first_taken; k < completions_taken.size(); k++) begin
+      taken.push_back(completions_taken[k]);
+      shown = {shown, $sformatf(" %h", completions_taken[k])};
+    end
+    if (taken.size() == 0) shown = " none";
+    if (taken != expected) begin
+      reg_read(REG_STATUS, status);
+      shown = {shown, $sformatf(" (STATUS register %h)", status)};
+      fail($sformatf("%s: completions%s, expected %h %h", name, shown, expected[0], expected[1]));
+    end
+
+    // Writes and reads at the pins
+    foreach (written[k]) written[k] = kind_writes[k] - start_writes[k];
+    if (written[WRITE_OLD] != lines || written[WRITE_HEADER] != 1 || written[WRITE_DATA] != lines ||
+        written[WRITE_COMMIT] != 1 || written[WRITE_UNKNOWN] != 0) begin
+      fail($sformatf("%s: writes beyond the plain command's own (%0d log lines, 1 header, %0d data lines, 1 commit record)",
+                     name, lines, lines));
+    end
+    shown = {shown, $sformatf("; written: log lines %0d, headers %0d, data lines %0d, commit records %0d",
+                              written[WRITE_OLD], written[WRITE_HEADER], written[WRITE_DATA], written[WRITE_COMMIT])};
+    if (skipped_source != 0) begin
+      skipped_lines = lines_read(skipped_source, 150) + lines_read(skipped_destination, 150);
+      if (skipped_lines != 0) fail($sformatf("%s: the transaction after the failing one is read", name));
+      shown = {shown, $sformatf("; lines of the next transaction in the chain read: %0d", skipped_lines)};
+    end
+
+    check_end($sformatf("completions%s", shown));
+    progress_limit = saved_limit;
+    wait_quiet(20000);
+  endtask
+
+  // Segment lengths of 2^32-1 bytes whose sum equals the head LENGTH modulo
+  // 2^33. The chain that ends in one transaction goes last, because a walker
+  // that misses it runs into a full log and stalls.
+  task automatic check_length_sum_wrap();
+    sgw_chain_writer c;
+    addr_t           chain;
+    addr_t           source;
+    addr_t           dsts [$];
+    int unsigned     lens [$];
+
+    set_traffic(90, 90, 80, 1, 4, 4, ACK_BOUND);
+
+    // Head LAST 0, sum 2^33 + 2^32 - 3, and a transaction after it
+    c     = plain_chain();
+    chain = c.position;
+    c.put(make_head(new_source(64, 0), 32'hFFFF_FFFD, 16'h1234, 3, 1'b0));
+    for (int j = 0; j < 3; j++) c.put(make_segment(new_destination(64, 0), 32'hFFFF_FFFF, j == 2));
+    dsts   = '{new_destination(200, 17)};
+    lens   = '{150};
+    source = new_source(150, 21);
+    c.transaction(source, 16'h5A5C, dsts, lens, 1'b1);
+    length_sum_case("length_sum_wrap_mid_chain", chain, source, dsts[0]);
+
+    // Head LAST 1 and LENGTH 4, sum 2^33 + 4
+    c     = plain_chain();
+    chain = c.position;
+    c.put(make_head(new_source(64, 0), 32'd4, 16'h1234, 3, 1'b1));
+    c.put(make_segment(new_destination(64, 0), 32'hFFFF_FFFF, 1'b0));
+    c.put(make_segment(new_destination(64, 0), 32'hFFFF_FFFF, 1'b0));
+    c.put(make_segment(new_destination(64, 0), 32'd6, 1'b1));
+    length_sum_case("length_sum_wrap_last_transaction", chain, 0, 0);
+
+    set_traffic(90, 90, 80, 1, 32, 4, 60);
+  endtask
+
   task automatic test_errors();
     sgw_chain_writer c;
     addr_t           chains [$];
@@ -584,6 +730,7 @@
     link_pct      = 25;
     set_traffic(90, 90, 80, 1, 32, 4, 60);
     start_run(30.0);
+    check_length_sum_wrap();
     check_log_reuse();
     check_large_log_space();
     program_log(LOG_BASE_RESET, 1024);
