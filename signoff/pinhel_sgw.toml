@@ -237,3 +237,8 @@ fails = "bench:run/test=random,seed=1"
 name  = "s6_source_read_unchecked"
 patch = "tests/cases/s6_source_read_unchecked.patch"
 fails = "bench:run/test=overlap"
+
+[[fault]]
+name  = "length_sum_wraps"
+patch = "tests/cases/length_sum_wraps.patch"
+fails = "bench:run/test=errors"

@@ -273,6 +273,12 @@ patch = "tests/cases/s6_source_read_unchecked.patch"
 build = "make eco-rtl"
 fails = "bench:run/test=overlap"
 
+[[fault]]
+name  = "length_sum_wraps"
+patch = "tests/cases/length_sum_wraps.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=errors"
+
 # The trigger fires one cycle late (a wait over the count, not at it); the
 # directed test of a wait of exactly the count catches it.
 [[fault]]
