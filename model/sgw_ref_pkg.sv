@@ -543,7 +543,7 @@ package sgw_ref_pkg;
         addr_t dst;
         addr_t first;
         addr_t last;
-        int    len;
+        int unsigned len;
         dst   = t.seg_destination[j];
         len   = t.seg_length[j];
         first = dst >> 6;
