@@ -1,0 +1,89 @@
+================================================================
+R16: both levels rebuilt with the length-sum mend
+================================================================
+
+R16 lays out the RTL of commit 5024c9f, whose walker keeps the sum of segment lengths in
+36 bits, from a clean checkout with an empty build folder, and signs off both levels on
+it: the frozen design, then the late change as its ECO on the new routed database. No
+database of an earlier run was reused; the machine had none.
+
+1. The change
+=============
+
+A chain whose segment lengths add up to the head LENGTH only modulo 2\ :sup:`33` passed
+the length check, because the walker kept the sum in 33 bits and 16 segments of up to
+2\ :sup:`32`-1 bytes need 36. A head of LENGTH 4 and COUNT 3 over segments of
+0xFFFFFFFF, 0xFFFFFFFF and 6 bytes was walked: 4,032 data writes and 4,095 log lines,
+then ``STATUS.LOG_STALL`` for good. A head of LENGTH 0xFFFFFFFD over three segments of
+0xFFFFFFFF got STATUS 2 and the chain went on. Both must get STATUS 1 and end the chain.
+The reference model had the same 33-bit sum, so the bench could not see it.
+
+- RTL: ``length_sum`` is 36 bits, and the check compares it with the zero-extended head
+  LENGTH (5024c9f). The synthesized design gains three flip-flops (16,712 scan flip-flops
+  against 16,709 in R13).
+- Model: the check sums in 64 bits (5024c9f). A segment length is now unsigned where the
+  model builds records (fc87b79); held in a signed integer, a segment of 2\ :sup:`31`
+  bytes or more got a sign-extended range, which a log region of about 2\ :sup:`25` lines
+  would reach.
+- Bench: both forms are in the ``errors`` run, each with a follow-on command, and judged
+  at the pins besides the model: the completion words, the writes by kind and, in
+  mid-chain, that no line of the next transaction is read (231dc12). On the walker
+  before 5024c9f the run fails::
+
+     check length_sum_wrap_mid_chain: FAIL, completions 000000025a5a1234 000000105a5a5a5c 0000001000015a5b (STATUS register 00000001); written: log lines 6, headers 2, data lines 6, commit records 2; lines of the next transaction in the chain read: 6
+     check length_sum_wrap_last_transaction: FAIL, completions none (STATUS register 00000002); written: log lines 4032, headers 63, data lines 4032, commit records 0
+
+  and on 5024c9f it passes::
+
+     check length_sum_wrap_mid_chain: pass, completions 000000115a5a1234 0000001000015a5b; written: log lines 3, headers 1, data lines 3, commit records 1; lines of the next transaction in the chain read: 0
+     check length_sum_wrap_last_transaction: pass, completions 000000115a5a1234 0000001000025a5b; written: log lines 3, headers 1, data lines 3, commit records 1
+
+- Fault: ``length_sum_wraps`` puts the 33-bit sum back, at both levels, and must fail
+  the ``errors`` run (68501f4).
+
+Other sums and counts of descriptor fields were read for the same fault, in the walker
+and the log builder: the log bound (``bound_lines``, 27 bits, from LENGTH bits 31:6 and
+COUNT), the record and segment counters (bounded by COUNT at most 16), and the log
+builder's line count of a transaction and its position sums, which only a transaction
+that has passed the log bound reaches, so they stay below LOG_SIZE. None can outgrow its
+register. Destination and source addresses advance modulo 2\ :sup:`64` in the RTL and the
+model alike; the interface specification does not say what a segment that crosses
+2\ :sup:`64` does.
+
+2. Frozen level
+===============
+
+R16 began with ``make eco`` in a clean checkout of 5024c9f with an empty build folder, on
+8 threads (12 for routing), as ``make signoff`` runs it. Each stage's figures, from the
+flow's reports, against R15c (release 1.0.1's run of record, RTL before the mend):
+
+.. table:: Frozen stages, R16 against R15c
+
+   ======================= ======================== ========================
+   Stage                   R16                      R15c
+   ======================= ======================== ========================
+   Synthesis               80,926 cells, 77 s       81,009 cells
+   Scan insertion          16,712 scan flip-flops   16,709
+   Detailed placement      +59.4 / -12.2 ps         --
+   Clock tree              +20.5 / +3.6 ps, 250 s   +23.1 / +4.9 ps
+   Global route            +33.1 / +10.0 ps, 0      +22.1 / +10.0 ps, 0
+                           overflow, 2,930 s        overflow
+   Detailed route          0 markers in 6 passes,   0 markers in 8 passes,
+                           3,879 s, 38.2 GB peak    4,510 s
+   ECO stage               +12.0 / +3.1 ps,         +5.8 / +5.5 ps,
+                           0 markers, 4,267 s       0 markers
+   Final stage             no Vt swap, no violation no Vt swap, no violation
+                           at SS, FF and TT, 529 s  at SS, FF and TT
+   ======================= ======================== ========================
+
+Setup is WNS at SS and hold WNS at FF, both on extracted parasitics from the ECO stage on.
+The detailed route's markers after each pass were 33,389, 4,776, 3,636, 141, 4 and 0. The
+ECO stage found 418 pins over 75% of the 320 ps slew limit on 73 nets and buffered them
+with 234 buffers, gave two slow clock pins a buffer each, inserted 404 hold buffers, and
+changed 641 cells on 1,118 nets; its full reroute went 33,853, 4,764, 3,586, 126, 7, 0.
+The final stage's check read no slew or capacitance violation at any corner, and TT clock
+pins at worst 55.0 ps, none of 16,764 over 60 ps. The GDS stage took 18 s.
+
+The final stage and the GDS ran beside the late change's ECO stage (section 3), pinned to
+cores 12 to 14 and, a few minutes in, to 4 to 14; the core list is not part of a stage's
+hash, since it does not change a result.
