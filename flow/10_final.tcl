@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] vt_repair.tcl]
 source [file join [file dirname [info script]] slew_repair.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
 load_checkpoint 9_eco
 set_layer_parasitics
@@ -27,6 +28,7 @@ global_route -start_incremental
 speed_setup_paths 5 $final_setup_margin $final_setup_guard
 slow_hold_paths 5 $final_hold_guard
 speed_slew_drivers 3 $report_dir/10_final_slew_pins.txt $eco_slew_limit $final_slew_margin $final_hold_guard
+balance_port_skew 6 $final_port_skew_target $final_port_skew_guard
 if {![design_is_routed]} { error "the Vt repair left nets unrouted" }
 
 # After swapMaster the timer's design-wide worst slack and TNS stay stale: on

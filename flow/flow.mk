@@ -80,7 +80,7 @@ eco: droute
 
 final: eco
 	$(FLOW_RUN) 10_final $(FLOW_FINAL) \
-	  flow/10_final.tcl flow/extract.tcl flow/vt_repair.tcl flow/slew_repair.tcl flow/check_electrical.tcl $(FLOW_COMMON) $(call flow_settings,10) $(FLOW_SDC) $(FLOW_BUILD)/9_eco.hash -- \
+	  flow/10_final.tcl flow/extract.tcl flow/vt_repair.tcl flow/slew_repair.tcl flow/clock_trunk.tcl flow/check_electrical.tcl $(FLOW_COMMON) $(call flow_settings,10) $(FLOW_SDC) $(FLOW_BUILD)/9_eco.hash -- \
 	  $(OPENROAD) flow/10_final.tcl
 
 # ============================================================================

@@ -116,3 +116,53 @@ proc speed_slew_drivers {rounds report limit_ps margin_pct guard_ps} {
   puts "vt_repair  cells made faster for slew $swapped"
   return $swapped
 }
+
+# Port-register skew after the last route. A gated branch can leave a port
+# register beyond sign-off's 5% of the period from its clock's mean arrival
+# (R16: u_walker.queue_id[31] at -5.16% at SS, on one leaf of the queue
+# clock gate). The leaf buffer of the furthest port register is made one Vt
+# slower when the register is early, faster when late, while the worst skew
+# falls and neither setup nor hold WNS drops below the guard. The swap keeps
+# the footprint, so no wire changes. Returns the worst skew in percent.
+proc balance_port_skew {rounds target_pct guard_ps} {
+  set db [ord::get_db]
+  sta::delays_invalid
+  set pins [port_register_clock_pins]
+  set swapped 0
+  lassign [port_skew $pins ss] worst pin offsets
+  for {set round 1} {$round <= $rounds && $worst > $target_pct} {incr round} {
+    set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+    set leaf NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+    }
+    if {$leaf eq "NULL"} break
+    set from [[$leaf getMaster] getName]
+    set steps [expr {[dict get $offsets $pin] < 0 ? {SL L L R} : {R L L SL}}]
+    if {![regexp {^(BUF|INV).*_75t_(SL|L|R)$} $from found kind vt] || ![dict exists $steps $vt]} break
+    set target [$db findMaster [vt_master $from [dict get $steps $vt]]]
+    if {$target eq "NULL"} break
+
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set original [$leaf getMaster]
+    $leaf swapMaster $target
+    sta::delays_invalid
+    lassign [port_skew $pins ss] new_worst new_pin new_offsets
+    set new_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set new_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$new_worst >= $worst || $new_setup < min($setup, $guard_ps) || $new_hold < min($hold, $guard_ps)} {
+      $leaf swapMaster $original
+      sta::delays_invalid
+      puts [format "vt_repair  port skew: %s kept, swap to %s gave %.2f%%, setup %.1f ps, hold %.1f ps" \
+        [$leaf getName] [$target getName] $new_worst $new_setup $new_hold]
+      break
+    }
+    puts [format "vt_repair  port skew %.2f%% at %s: %s to %s, now %.2f%% at %s" \
+      $worst $pin [$leaf getName] [$target getName] $new_worst $new_pin]
+    lassign [list $new_worst $new_pin $new_offsets] worst pin offsets
+    incr swapped
+  }
+  puts [format "vt_repair  clock leaves swapped for port skew %d, port skew %.2f%% at %s" $swapped $worst $pin]
+  return $worst
+}

@@ -19,5 +19,10 @@ set final_hold_guard    30
 # this margin of it are made one Vt faster
 set final_slew_margin   3
 
+# Port-register skew after the last route, in percent of the period (sign-off
+# allows 5), and the setup and hold WNS in ps that a leaf swap must keep
+set final_port_skew_target 4.5
+set final_port_skew_guard  3
+
 # Register clock-pin slew at TT, in ps: sign-off's limit for ASAP7
 set final_clock_slew_tt 60
