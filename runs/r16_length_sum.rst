@@ -87,3 +87,65 @@ pins at worst 55.0 ps, none of 16,764 over 60 ps. The GDS stage took 18 s.
 The final stage and the GDS ran beside the late change's ECO stage (section 3), pinned to
 cores 12 to 14 and, a few minutes in, to 4 to 14; the core list is not part of a stage's
 hash, since it does not change a result.
+
+3. Late change
+==============
+
+The late change's stages ran on R16's frozen ECO database as ``make late-eco`` and ``make
+late-gds`` run them: the patched copy's synthesis (74 s), the change list with its cones
+(220 s), the ECO stage (5,239 s on 12 threads, 41.5 GB peak) and the final stage and GDS.
+
+.. table:: Late change, R16 against R14b
+
+   ============================= ======================== ========================
+   Item                          R16                      R14b
+   ============================= ======================== ========================
+   Cone cells copied             1,762                    1,781
+   New registers                 82                       82
+   Dead cells swept              1,013                    919
+   Cells added or changed        1,953                    1,959
+   Setup at SS, placed, before   -93.3 ps                 --
+   repair
+   Route markers per pass        37,718  5,869  4,800     converged in 9 passes
+                                 302  45  17  11  9  9  0
+   Final stage                   28 cells one Vt faster,  --
+                                 -3.3 to +11.1 ps setup,
+                                 +2.6 ps hold
+   ============================= ======================== ========================
+
+The final stage's check read no slew or capacitance violation at SS, FF and TT, and TT
+clock pins at worst 55.1 ps, none of 16,846 over 60 ps. The 82 new registers are spliced
+into scan chain 14 (755 flip-flops before, 837 after).
+
+4. First sign-off of the frozen level, and the fix
+==================================================
+
+``signoff run signoff/pinhel_sgw.toml --record`` on the frozen final database, at commit
+88b4123 (which changes no input of a stage), gave **SIGNOFF FAIL**: 28 checks passed and
+``clocks`` failed on one item::
+
+   FAIL  clocks       15 of 16 items passed, 1218 s
+         fail port_skew/func/SS/clk: 0.048521 ns (at most 0.04705), u_walker.queue_id[31]$_DFFE_PP_/CLK at 0.2914, mean 0.34; 1 of 1395 port registers over
+
+Everything else passed, among it setup +12.0 ps at SS, hold +3.1 ps at FF, no slew or
+capacitance violation (worst 0.2906 ns at FF against 0.32), IR drop 1.12% on VDD and
+1.23% on VSS, 17,101 of 17,111 register next states proved equal to the RTL and 0
+differences in 64 random runs, 0 routing violations, and 18 of 18 faults caught,
+``length_sum_wraps`` among them. Power was 221.4 mW and the wire length 840,780 um.
+
+The port registers' arrivals spread from -5.16% to +4.13% of the period about the
+clock's mean at SS. The two earliest, ``u_walker.queue_id[31]`` (-5.16%) and
+``u_walker.queue_id[47]`` (-5.00%), hang on two leaves of the queue clock gate's tree
+(``clkbuf_leaf_3_u_walker.queue_clk`` and ``clkbuf_leaf_2_u_walker.queue_clk``, BUFx8
+in LVT). The clock-tree stage had trimmed the port skew to 3.78% at placement, with
+``u_walker.queue_id[31]`` already the worst; the routed clock wires moved it to 5.16%.
+
+The final stage now balances port-register skew after its Vt repair (e90f457): the leaf
+buffer of the furthest port register goes one Vt slower when the register is early,
+faster when it is late, while the worst skew falls and setup and hold WNS keep 3 ps, until
+the worst is 4.5% at most. The footprint stays, so no wire changes. Tried on the failing
+final database in a session of its own, it swapped both leaves to RVT and left the worst
+at 4.33% (``u_walker.queue_id[31]``), setup and hold WNS unchanged. The final stages of
+both levels then ran again, with their GDS, hand-off, sign-off and checks (section 5).
+The late change's sign-off at 88b4123 was stopped before its clocks check, since its final
+database was to be rebuilt.

@@ -9,17 +9,20 @@ its data is persistent. It is one flat block in ASAP7 with 21 SRAMs, clocked at 
 
 ![Routed layout of run R16, the frozen design, each standard cell in the colour of its unit](runs/r16_routed.png)
 
-The design, its bench and its flow are at commit fc87b79. Its RTL (commit 5024c9f) keeps the walker's sum of
-segment lengths in 36 bits, so a chain whose segments add up to the head LENGTH only
-modulo 2^33 gets STATUS 1 and ends; with the 33-bit sum of every earlier release such a
-chain was walked, wrote outside its segments and stalled the log
-(`runs/r16_length_sum.rst`). No sign-off of an earlier RTL stands for this design.
+The design and its bench are at commit fc87b79, the flow at commit e90f457. The RTL
+(commit 5024c9f) keeps the walker's sum of segment lengths in 36 bits, so a chain whose
+segments add up to the head LENGTH only modulo 2^33 gets STATUS 1 and ends; with the
+33-bit sum of every earlier release such a chain was walked, wrote outside its segments
+and stalled the log (`runs/r16_length_sum.rst`). No sign-off of an earlier RTL stands for this design.
 
 Run R16 lays out this RTL from a clean checkout with an empty build folder and signs off
 both levels on it: the frozen design (`pinhel_sgw`) and the late change
-(`pinhel_sgw_eco`), the ECO on R16's own routed database. At this commit its frozen level
-has passed every flow stage through GDS, and its sign-off runs and the late change's
-stages are running; neither level is signed off yet (see Status).
+(`pinhel_sgw_eco`), the ECO on R16's own routed database. Its first sign-off of the frozen
+level gave **SIGNOFF FAIL**: 28 checks pass and `clocks` fails on one port register
+48.5 ps early against a limit of 47.05 ps at SS. The final stage now balances port skew
+by Vt swaps of clock leaf buffers (commit e90f457), and R16's final stages, GDS, hand-off
+views and sign-off runs of both levels are running again at that commit. Neither level
+of this design is signed off at this commit.
 
 ## Targets and results
 
@@ -32,7 +35,9 @@ flow figures are the flow's own reports; sign-off figures are the sign-off comma
 
 | Level | Target | Limit | Measured | Run (commit) |
 | --- | --- | --- | --- | --- |
-| frozen | Full sign-off, both modes | SIGNOFF PASS | running | R16 (fc87b79) |
+| frozen | Full sign-off, both modes | SIGNOFF PASS | first run SIGNOFF FAIL, 28 checks pass, `clocks` fails: port skew 48.5 ps at SS (limit 47.05 ps), `u_walker.queue_id[31]`; second run with the final stage's port-skew balancing running | R16 (88b4123; e90f457) |
+| frozen | Setup, hold, slew, IR drop at sign-off (first run) | WNS >= 0, Liberty and SDC, 3% | +12.0 ps at SS, +3.1 ps at FF; worst slew 0.2906 ns at FF (limit 0.32); IR drop 1.12% VDD, 1.23% VSS | R16 (88b4123) |
+| frozen | Register match, routing, faults at sign-off (first run) | pass | 17,101 of 17,111 next states proved equal, 0 differences in 64 random runs; 0 routing violations; 18 of 18 faults caught | R16 (88b4123) |
 | frozen | Setup, routed and extracted (flow's final stage, SS) | WNS >= 0 | +12.0 ps, TNS 0 | R16 (5024c9f) |
 | frozen | Hold, routed and extracted (flow's final stage, FF) | >= 0 | +3.1 ps | R16 (5024c9f) |
 | frozen | Slew, capacitance, TT clock-pin slew (flow's final stage) | Liberty and SDC, 60 ps at TT | no violation at SS, FF and TT; clock pins worst 55.0 ps at TT, 0 of 16,764 over | R16 (5024c9f) |
@@ -40,7 +45,8 @@ flow figures are the flow's own reports; sign-off figures are the sign-off comma
 | frozen | Global routing | no overflow | 0 on every layer | R16 (5024c9f) |
 | frozen | Outline | die 283.50 x 141.75 um | as specified | R16 (5024c9f) |
 | frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 80,926 | R16 (5024c9f) |
-| late change | Full sign-off, both modes | SIGNOFF PASS | running | R16 (fc87b79) |
+| late change | Full sign-off, both modes | SIGNOFF PASS | running (the first run was stopped before its clocks check, its final database to be rebuilt) | R16 (e90f457) |
+| late change | Setup, hold, slew after the flow's final stage (first pass) | WNS >= 0, Liberty and SDC | +11.1 ps at SS, +2.6 ps at FF; no slew or capacitance violation at SS, FF and TT | R16 (fc87b79) |
 | both | CI (`make ci`) | 20 minutes (aim) | 1,425 s from a fresh clone, a miss (see Use) | commit 6033ea7 |
 
 ## Status
@@ -54,7 +60,8 @@ through GDS, hand-off views and reports for both levels.
 
 Open:
 
-- Neither level of the present design is signed off until R16's sign-off runs pass.
+- Neither level of the present design is signed off. R16's first frozen sign-off failed
+  `clocks` (port skew); its second pass, with the fix, is running at commit e90f457.
 - `make signoff` from a clean checkout, as one command, was last run as R15a (commit
   837e492) and failed at the frozen level; it is listed in `signoff/pending` under the
   project key `clean_make_signoff`. Run in series, its stages take longer than a working
