@@ -149,3 +149,20 @@ at 4.33% (``u_walker.queue_id[31]``), setup and hold WNS unchanged. The final st
 both levels then ran again, with their GDS, hand-off, sign-off and checks (section 5).
 The late change's sign-off at 88b4123 was stopped before its clocks check, since its final
 database was to be rebuilt.
+
+5. Second pass: both final stages again, and the sign-offs
+==========================================================
+
+At e90f457 both final stages ran again (frozen 9 min, late change 9 min, side by side).
+The frozen stage swapped the same two leaves as the trial and ended at 4.33%; the late
+change's stage found 5.30% and ended at 4.47%, so its level would have failed the same
+item. Setup, hold and the electrical check were unchanged (frozen +12.0 / +3.1 ps, late
+change +11.1 / +2.6 ps, no violation at SS, FF and TT).
+
+The frozen sign-off (R16b, ``runs/r16_signoff.txt``) gave **SIGNOFF PASS**, 29 checks,
+the lock compared: port skew 40.7 ps at SS against 47.05 ps, setup +12.0 ps at SS, hold
++3.1 ps at FF, 18 of 18 faults caught. It ran beside the late change's sign-off, and the
+two together used the machine's 47 GB during their faults checks: the late change's run
+was killed there (exit 137, first by hand, to let the frozen run finish) and started
+again alone. Its late-check-placement (98.95% of frozen cells in place) and
+check-trigger-latency (growth 0 cycles) passed.

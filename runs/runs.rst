@@ -9,8 +9,8 @@ R14a and R14b carry the late change's patch on the RTL of their row, and their s
 late ECO with its sign-off; the ECO keeps the frozen global routes, so it gives no overflow.
 R15c's row gives its frozen level with its second ECO stage (the first left six pins over
 the slew limit, and the final stage stopped); R15d repeats its clock tree and global route.
-R16a is R16's frozen level up to its first sign-off, which failed on port skew; its flow
-figures are those of the final stage.
+R16a is R16's frozen level up to its first sign-off, which failed on port skew; R16b is the
+same level after the final stage's port-skew balancing, signed off.
 
 .. table:: Runs
 
@@ -37,4 +37,5 @@ figures are those of the final stage.
    R15c   4cf0795   GDS, sign-off    +5.8       0.00       +5.5      0          0     14,263      :doc:`r15_clean_rebuild`
    R15d   4cf0795   global route     +22.1      0.00       +10.0     0          --    --          :doc:`r15_clean_rebuild`
    R16a   5024c9f   GDS, sign-off    +12.0      0.00       +3.1      0          0     14,150      :doc:`r16_length_sum`
+   R16b   5024c9f   GDS, sign-off    +12.0      0.00       +3.1      0          0     14,150      :doc:`r16_length_sum`
    ====== ========= ================ ========== ========== ========= ========== ===== =========== ==========================

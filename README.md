@@ -17,12 +17,12 @@ and stalled the log (`runs/r16_length_sum.rst`). No sign-off of an earlier RTL s
 
 Run R16 lays out this RTL from a clean checkout with an empty build folder and signs off
 both levels on it: the frozen design (`pinhel_sgw`) and the late change
-(`pinhel_sgw_eco`), the ECO on R16's own routed database. Its first sign-off of the frozen
-level gave **SIGNOFF FAIL**: 28 checks pass and `clocks` fails on one port register
-48.5 ps early against a limit of 47.05 ps at SS. The final stage now balances port skew
-by Vt swaps of clock leaf buffers (commit e90f457), and R16's final stages, GDS, hand-off
-views and sign-off runs of both levels are running again at that commit. Neither level
-of this design is signed off at this commit.
+(`pinhel_sgw_eco`), the ECO on R16's own routed database. The frozen level gives
+**SIGNOFF PASS**, 29 checks pass with nothing pending (R16b, flow commit e90f457,
+`runs/r16_signoff.txt`). Its first sign-off (R16a) had failed `clocks` on one port register
+48.5 ps early against 47.05 ps at SS; the final stage now balances port skew by Vt swaps
+of clock leaf buffers. The late change's sign-off on R16's database is running at this
+commit; that level is not signed off yet.
 
 ## Targets and results
 
@@ -35,18 +35,21 @@ flow figures are the flow's own reports; sign-off figures are the sign-off comma
 
 | Level | Target | Limit | Measured | Run (commit) |
 | --- | --- | --- | --- | --- |
-| frozen | Full sign-off, both modes | SIGNOFF PASS | first run SIGNOFF FAIL, 28 checks pass, `clocks` fails: port skew 48.5 ps at SS (limit 47.05 ps), `u_walker.queue_id[31]`; second run with the final stage's port-skew balancing running | R16 (88b4123; e90f457) |
-| frozen | Setup, hold, slew, IR drop at sign-off (first run) | WNS >= 0, Liberty and SDC, 3% | +12.0 ps at SS, +3.1 ps at FF; worst slew 0.2906 ns at FF (limit 0.32); IR drop 1.12% VDD, 1.23% VSS | R16 (88b4123) |
-| frozen | Register match, routing, faults at sign-off (first run) | pass | 17,101 of 17,111 next states proved equal, 0 differences in 64 random runs; 0 routing violations; 18 of 18 faults caught | R16 (88b4123) |
-| frozen | Setup, routed and extracted (flow's final stage, SS) | WNS >= 0 | +12.0 ps, TNS 0 | R16 (5024c9f) |
-| frozen | Hold, routed and extracted (flow's final stage, FF) | >= 0 | +3.1 ps | R16 (5024c9f) |
-| frozen | Slew, capacitance, TT clock-pin slew (flow's final stage) | Liberty and SDC, 60 ps at TT | no violation at SS, FF and TT; clock pins worst 55.0 ps at TT, 0 of 16,764 over | R16 (5024c9f) |
+| frozen | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, nothing pending (`runs/r16_signoff.txt`); the first run, before the port-skew fix, failed `clocks` alone (port skew 48.5 ps at SS against 47.05 ps) | R16b (flow e90f457) |
+| frozen | Setup and hold at sign-off, every mode and corner | WNS >= 0 | +12.0 ps at SS (func, `u_aligner.s1_rotate[0]` to `u_aligner.s2_data[267]`), +3.1 ps at FF (`u_walker.head_source[50]` to `u_walker.src_addr[50]`) | R16b (flow e90f457) |
+| frozen | Slew and capacitance | Liberty and SDC | within, both modes at every corner; worst slew 0.2906 ns at FF (limit 0.32) | R16b (flow e90f457) |
+| frozen | Clocks: port skew and clock-pin slew | 47.05 ps (clk), 125 ps (hclk), 60 ps at TT | port skew 40.7 ps at SS (clk; 36.8 at TT, 36.9 at FF), 35.9 ps (hclk); clock-pin slew 55.0 ps at TT, 0 of 16,724 pins over | R16b (flow e90f457) |
+| frozen | IR drop, static | 3% | 1.12% on VDD, 1.23% on VSS | R16b (flow e90f457) |
+| frozen | Register match to the RTL | every register | 17,101 of 17,111 next states proved equal, 0 differences in 64 random runs of 20,000 cycles | R16b (flow e90f457) |
+| frozen | Routing, DRC, LVS, faults | pass | pass (antenna N/A, the kit has no antenna rules); 18 of 18 faults caught, `length_sum_wraps` among them | R16b (flow e90f457) |
+| frozen | Power, workload run at TT | figure | 221.4 mW; wire length 840,782 um; cell area 14,150 um2 | R16b (flow e90f457) |
 | frozen | Detailed routing of the ECO stage | no marker | 0 markers after 6 passes; ECO stage 4,267 s on 12 threads | R16 (5024c9f) |
 | frozen | Global routing | no overflow | 0 on every layer | R16 (5024c9f) |
 | frozen | Outline | die 283.50 x 141.75 um | as specified | R16 (5024c9f) |
 | frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 80,926 | R16 (5024c9f) |
-| late change | Full sign-off, both modes | SIGNOFF PASS | running (the first run was stopped before its clocks check, its final database to be rebuilt) | R16 (e90f457) |
-| late change | Setup, hold, slew after the flow's final stage (first pass) | WNS >= 0, Liberty and SDC | +11.1 ps at SS, +2.6 ps at FF; no slew or capacitance violation at SS, FF and TT | R16 (fc87b79) |
+| late change | Full sign-off, both modes | SIGNOFF PASS | running at this commit (two earlier runs were stopped: one before its clocks check when its final database was to be rebuilt, one in its faults check when the machine ran out of memory beside the frozen sign-off) | R16 (flow e90f457) |
+| late change | Setup, hold, slew and port skew after the flow's final stage | WNS >= 0, Liberty and SDC, 5% | +11.1 ps at SS, +2.6 ps at FF; no slew or capacitance violation at SS, FF and TT; port skew 5.30% balanced to 4.47% by two leaf swaps | R16 (flow e90f457) |
+| late change | Frozen cells in place, trigger-to-capture growth | >= 95%, <= 2 cycles | 98.95% (`make late-check-placement`); 0 cycles, 3 frozen and 3 with the change (`make check-trigger-latency`) | R16 (flow e90f457) |
 | both | CI (`make ci`) | 20 minutes (aim) | 1,425 s from a fresh clone, a miss (see Use) | commit 6033ea7 |
 
 ## Status
@@ -60,8 +63,9 @@ through GDS, hand-off views and reports for both levels.
 
 Open:
 
-- Neither level of the present design is signed off. R16's first frozen sign-off failed
-  `clocks` (port skew); its second pass, with the fix, is running at commit e90f457.
+- The late change's level of the present design is not signed off: its sign-off on R16's
+  database is running at this commit.
+- The own checks on R16's frozen final database are running at this commit.
 - `make signoff` from a clean checkout, as one command, was last run as R15a (commit
   837e492) and failed at the frozen level; it is listed in `signoff/pending` under the
   project key `clean_make_signoff`. Run in series, its stages take longer than a working
