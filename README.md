@@ -42,6 +42,7 @@ flow figures are the flow's own reports; sign-off figures are the sign-off comma
 | frozen | IR drop, static | 3% | 1.12% on VDD, 1.23% on VSS | R16b (flow e90f457) |
 | frozen | Register match to the RTL | every register | 17,101 of 17,111 next states proved equal, 0 differences in 64 random runs of 20,000 cycles | R16b (flow e90f457) |
 | frozen | Routing, DRC, LVS, faults | pass | pass (antenna N/A, the kit has no antenna rules); 18 of 18 faults caught, `length_sum_wraps` among them | R16b (flow e90f457) |
+| frozen | Own checks on the final database | pass | all eleven pass: floorplan, scan shift and chains (24 chains, 16,712 flops), four-state RTL and final, SLVT 5.12%, clock gating, utilization, clock tree at SS and FF, latency, port delays (`runs/r16_own_checks.txt`) | R16b (flow e90f457) |
 | frozen | Power, workload run at TT | figure | 221.4 mW; wire length 840,782 um; cell area 14,150 um2 | R16b (flow e90f457) |
 | frozen | Detailed routing of the ECO stage | no marker | 0 markers after 6 passes; ECO stage 4,267 s on 12 threads | R16 (5024c9f) |
 | frozen | Global routing | no overflow | 0 on every layer | R16 (5024c9f) |
@@ -65,7 +66,6 @@ Open:
 
 - The late change's level of the present design is not signed off: its sign-off on R16's
   database is running at this commit.
-- The own checks on R16's frozen final database are running at this commit.
 - `make signoff` from a clean checkout, as one command, was last run as R15a (commit
   837e492) and failed at the frozen level; it is listed in `signoff/pending` under the
   project key `clean_make_signoff`. Run in series, its stages take longer than a working
