@@ -137,12 +137,18 @@ SIGNOFF_SCRIPTS ?=
 # records its main figures in runs/signoff.csv, which is committed.
 ECO_CONFIG ?= signoff/pinhel_sgw_eco.toml
 
+# A full sign-off run's faults check compiles its simulators side by side
+# beside the command's own process (10 to 15 GB). On all 15 cores it ran out
+# of the machine's 47 GB even alone (R16, late change), so the runs take
+# SIGNOFF_JOBS cores.
+SIGNOFF_JOBS ?= 6
+
 signoff:
 	$(MAKE) gds handoff FLOW_BUILD=build/flow
 	status=0; \
-	signoff run $(CONFIG) --record --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || status=1; done; \
 	$(MAKE) late-gds && $(MAKE) handoff FLOW_BUILD=build/eco || status=1; \
-	signoff run $(ECO_CONFIG) --record --out build/signoff/eco || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco || status=1; \
 	for script in $(ECO_SIGNOFF_SCRIPTS); do $(MAKE) $$script || status=1; done; \
 	exit $$status
