@@ -31,27 +31,26 @@ phase or frequency relation between them. The block's constraints add 28 ps of s
 8 ps of hold uncertainty to both clocks and time each clock as propagated from its pin.
 
 The port budgets of section 3 count from the mean clock arrival at the block's registers,
-not from the clock pin. The mean arrival of the R13 database, as the sign-off run measured
+not from the clock pin. The mean arrival of the R16 database, as the sign-off run measured
 it in the functional mode, is given in the following table. The Liberty models of
 section 8 contain the insertion delay of each database in their arcs.
 
-.. table:: Mean clock arrival at the registers, R13 database
+.. table:: Mean clock arrival at the registers, R16 database (frozen design)
 
    ======== =========== =========== ===========
    Clock    SS          TT          FF
    ======== =========== =========== ===========
-   clk      341.2 ps    257.5 ps    210.7 ps
-   hclk     201.5 ps    157.1 ps    132.9 ps
+   clk      340.0 ps    257.4 ps    211.1 ps
+   hclk     195.9 ps    154.5 ps    132.0 ps
    ======== =========== =========== ===========
 
-Every register on a port path is within this distance of its clock's mean (run R13): clk
-33.6 ps at SS (3.6% of the period), 28.5 ps at TT and 25.5 ps at FF; hclk 33.8, 27.2 and
-23.3 ps.
+Every register on a port path is within this distance of its clock's mean (run R16b): clk
+40.7 ps at SS (4.3% of the period), 36.8 ps at TT and 36.9 ps at FF; hclk 35.9, 28.8 and
+24.6 ps.
 
-The database with the late change (run R14b, release run of its sign-off) has a mean
-arrival of 341.4, 257.8 and 210.9 ps for clk and 202.8, 158.1 and 133.8 ps for hclk at SS,
-TT and FF, and its port registers are within 31.5, 27.2 and 24.6 ps (clk) and 34.4, 27.8
-and 23.8 ps (hclk) of it.
+The database with the late change (run R16c) has a mean arrival of 341.0, 258.2 and
+211.8 ps for clk and 200.1, 158.2 and 135.4 ps for hclk at SS, TT and FF, and its port
+registers are within 42.1, 36.6 and 36.9 ps (clk) and 36.5, 29.3 and 25.1 ps (hclk) of it.
 
 2 Resets
 ========
@@ -165,8 +164,8 @@ workload, so it is an estimate, because the SRAM power comes from their typical 
    ======= ============ ============ ============ ===================================
    Net     SS           TT           FF           Current at the workload
    ======= ============ ============ ============ ===================================
-   VDD     0.63 V       0.70 V       0.77 V       317 mA at TT (estimate, 222 mW of
-                                                  which 184 mW in the SRAMs, run R13)
+   VDD     0.63 V       0.70 V       0.77 V       316 mA at TT (estimate, 221 mW of
+                                                  which 184 mW in the SRAMs, run R16b)
    ======= ============ ============ ============ ===================================
 
 The block is signed off at 3% static drop per rail, measured from its M9 straps. The drop of
@@ -294,10 +293,11 @@ before it repeats the write.
 10 Open items
 =============
 
-The frozen design is signed off: run R13 gives SIGNOFF PASS with nothing pending. The
-database with the late change is that of run R14b; its sign-off and release verdicts are
-given in the README's release section and in the record of run R14. The views of either
-database are built by ``make handoff`` from its build folder. The following items remain
+Both levels are signed off on the databases of run R16: the frozen design gives SIGNOFF
+PASS with nothing pending (R16b), and so does the database with the late change, the
+late change's ECO on R16's routed database (R16c). Their verdicts and figures are in the
+README and in the record of run R16. The views of either database are built by ``make
+handoff`` from its build folder. The following items remain
 open at hand-off.
 
 - Power, current and static drop rest on the typical-only SRAM models and are estimates.

@@ -166,3 +166,31 @@ two together used the machine's 47 GB during their faults checks: the late chang
 was killed there (exit 137, first by hand, to let the frozen run finish) and started
 again alone. Its late-check-placement (98.95% of frozen cells in place) and
 check-trigger-latency (growth 0 cycles) passed.
+
+6. The late change's sign-off (R16c)
+====================================
+
+The late change's run started alone at section 5's end did not finish: the working
+session that held it ended in its faults check. Started again alone on all 15 cores, it
+passed every check up to faults and was then killed by the kernel for want of memory
+(exit 137): the faults check builds one simulator a planted fault, compiling them side by
+side (the kernel's log listed 44 C++ compilers of about 3 GB each) beside the command's
+own process of 10 to 15 GB, which the kernel killed first. Started again alone with
+``-j 6`` (``runs/r16_eco_signoff.txt``), the machine's memory in use peaked at 32 GB,
+read every 15 s, and the run took 2,104 s to its routing check and 1,034 s in faults.
+``make signoff`` now passes ``-j $(SIGNOFF_JOBS)``, 6 by default, to both sign-off runs.
+
+It gave **SIGNOFF PASS**, 30 checks, the lock compared:
+
+- setup +11.1 ps at SS (func, ``u_aligner.s1_rotate[0]`` to ``u_aligner.s2_data[267]``),
+  hold +2.6 ps at FF (``u_walker.head_source[11]`` to ``u_walker.src_addr[11]``), the
+  flow's final stage figures to the tenth;
+- no slew or capacitance violation, worst slew 0.303 ns at FF against 0.32;
+- port skew 42.1 ps at SS against 47.05 ps (``u_walker.queue_id[31]`` again the earliest),
+  36.6 ps at TT and 36.9 ps at FF; clock-pin slew 55.1 ps at TT against 60;
+- IR drop 1.12% on VDD and 1.23% on VSS;
+- 17,183 of 17,193 register next states proved equal to the RTL, and 19 of 19 faults
+  caught, ``length_sum_wraps`` and ``late_trigger_fires_late`` among them;
+- power 221.6 mW, wire length 862,545 um, cell area 14,253 um\ :sup:`2`.
+
+Its figures replace the late change's rows of ``runs/signoff.csv``, which were R14b's.

@@ -10,7 +10,8 @@ late ECO with its sign-off; the ECO keeps the frozen global routes, so it gives 
 R15c's row gives its frozen level with its second ECO stage (the first left six pins over
 the slew limit, and the final stage stopped); R15d repeats its clock tree and global route.
 R16a is R16's frozen level up to its first sign-off, which failed on port skew; R16b is the
-same level after the final stage's port-skew balancing, signed off.
+same level after the final stage's port-skew balancing, signed off. R16c is the late change
+on R16's routed database, its final stage after that balancing, signed off.
 
 .. table:: Runs
 
@@ -38,4 +39,5 @@ same level after the final stage's port-skew balancing, signed off.
    R15d   4cf0795   global route     +22.1      0.00       +10.0     0          --    --          :doc:`r15_clean_rebuild`
    R16a   5024c9f   GDS, sign-off    +12.0      0.00       +3.1      0          0     14,150      :doc:`r16_length_sum`
    R16b   5024c9f   GDS, sign-off    +12.0      0.00       +3.1      0          0     14,150      :doc:`r16_length_sum`
+   R16c   5024c9f   late ECO, s-off  +11.1      0.00       +2.6      --         0     14,253      :doc:`r16_length_sum`
    ====== ========= ================ ========== ========== ========= ========== ===== =========== ==========================

@@ -21,8 +21,10 @@ both levels on it: the frozen design (`pinhel_sgw`) and the late change
 **SIGNOFF PASS**, 29 checks pass with nothing pending (R16b, flow commit e90f457,
 `runs/r16_signoff.txt`). Its first sign-off (R16a) had failed `clocks` on one port register
 48.5 ps early against 47.05 ps at SS; the final stage now balances port skew by Vt swaps
-of clock leaf buffers. The late change's sign-off on R16's database is running at this
-commit; that level is not signed off yet.
+of clock leaf buffers. The late change, its ECO on R16's routed database, gives **SIGNOFF
+PASS** too, 30 checks pass with nothing pending (R16c, flow commit e90f457,
+`runs/r16_eco_signoff.txt`), and its two own targets pass. Both levels of the present
+design are signed off.
 
 ## Targets and results
 
@@ -48,7 +50,10 @@ flow figures are the flow's own reports; sign-off figures are the sign-off comma
 | frozen | Global routing | no overflow | 0 on every layer | R16 (5024c9f) |
 | frozen | Outline | die 283.50 x 141.75 um | as specified | R16 (5024c9f) |
 | frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 80,926 | R16 (5024c9f) |
-| late change | Full sign-off, both modes | SIGNOFF PASS | running at this commit (two earlier runs were stopped: one before its clocks check when its final database was to be rebuilt, one in its faults check when the machine ran out of memory beside the frozen sign-off) | R16 (flow e90f457) |
+| late change | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, nothing pending (`runs/r16_eco_signoff.txt`), on 6 cores; earlier runs on all 15 cores ran out of memory in the faults check, one beside the frozen sign-off and one alone | R16c (flow e90f457) |
+| late change | Setup and hold at sign-off, every mode and corner | WNS >= 0 | +11.1 ps at SS (func, `u_aligner.s1_rotate[0]` to `u_aligner.s2_data[267]`), +2.6 ps at FF (`u_walker.head_source[11]` to `u_walker.src_addr[11]`) | R16c (flow e90f457) |
+| late change | Slew, clocks, IR drop | as the frozen level | no slew or capacitance violation, worst 0.303 ns at FF; port skew 42.1 ps at SS (clk), 36.5 ps (hclk); clock-pin slew 55.1 ps at TT; IR drop 1.12% on VDD, 1.23% on VSS | R16c (flow e90f457) |
+| late change | Register match, faults, power | pass, figure | 17,183 of 17,193 next states proved equal; 19 of 19 faults caught, `late_trigger_fires_late` among them; 221.6 mW, wire length 862,545 um, cell area 14,253 um2 | R16c (flow e90f457) |
 | late change | Setup, hold, slew and port skew after the flow's final stage | WNS >= 0, Liberty and SDC, 5% | +11.1 ps at SS, +2.6 ps at FF; no slew or capacitance violation at SS, FF and TT; port skew 5.30% balanced to 4.47% by two leaf swaps | R16 (flow e90f457) |
 | late change | Frozen cells in place, trigger-to-capture growth | >= 95%, <= 2 cycles | 98.95% (`make late-check-placement`); 0 cycles, 3 frozen and 3 with the change (`make check-trigger-latency`) | R16 (flow e90f457) |
 | both | CI (`make ci`) | 20 minutes (aim) | 1,425 s from a fresh clone, a miss (see Use) | commit 6033ea7 |
@@ -64,8 +69,6 @@ through GDS, hand-off views and reports for both levels.
 
 Open:
 
-- The late change's level of the present design is not signed off: its sign-off on R16's
-  database is running at this commit.
 - `make signoff` from a clean checkout, as one command, was last run as R15a (commit
   837e492) and failed at the frozen level; it is listed in `signoff/pending` under the
   project key `clean_make_signoff`. Run in series, its stages take longer than a working
@@ -101,7 +104,7 @@ model` needs rumur from Debian's packages.
 | `make bench` | the testbench runs through the sign-off command |
 | `make model` | the Murphi model check of the ordering rules (outside CI) |
 | `make place` | synthesis to detailed placement, one checkpoint a stage, in `build/flow` |
-| `make signoff` | every stage whose inputs changed (every stage from a clean checkout) to the GDS and hand-off views, the full sign-off run with its own checks, then the late change on the routed database with its sign-off run and its two checks; each sign-off run records its figures in `runs/signoff.csv` |
+| `make signoff` | every stage whose inputs changed (every stage from a clean checkout) to the GDS and hand-off views, the full sign-off run with its own checks, then the late change on the routed database with its sign-off run and its two checks; each sign-off run records its figures in `runs/signoff.csv` and takes `SIGNOFF_JOBS` cores (default 6: on all 15, a late-change run's faults check ran out of the machine's 47 GB, R16c's record) |
 | `make handoff` | GDS, LEF, netlist, SPEF, mode SDCs and Liberty at SS, TT and FF of a final database (`FLOW_BUILD`) |
 | `make handoff-reports` | setup and hold of both modes at SS and FF, and the static IR drop, of a final database |
 | `make eco-rtl` | the late change's patched copy of the RTL, model and bench in `build/eco/src` |
