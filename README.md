@@ -9,7 +9,8 @@ its data is persistent. It is one flat block in ASAP7 with 21 SRAMs, clocked at 
 
 ![Routed layout of run R16, the frozen design, each standard cell in the colour of its unit](runs/r16_routed.png)
 
-The design and its bench are at commit fc87b79, the flow at commit e90f457. The RTL
+The design and its bench are at commit fc87b79, the flow's stages at commit e90f457 (3ed2157
+sets only the cores of `make signoff`'s sign-off runs). The RTL
 (commit 5024c9f) keeps the walker's sum of segment lengths in 36 bits, so a chain whose
 segments add up to the head LENGTH only modulo 2^33 gets STATUS 1 and ends; with the
 33-bit sum of every earlier release such a chain was walked, wrote outside its segments
@@ -56,7 +57,7 @@ flow figures are the flow's own reports; sign-off figures are the sign-off comma
 | late change | Register match, faults, power | pass, figure | 17,183 of 17,193 next states proved equal; 19 of 19 faults caught, `late_trigger_fires_late` among them; 221.6 mW, wire length 862,545 um, cell area 14,253 um2 | R16c (flow e90f457) |
 | late change | Setup, hold, slew and port skew after the flow's final stage | WNS >= 0, Liberty and SDC, 5% | +11.1 ps at SS, +2.6 ps at FF; no slew or capacitance violation at SS, FF and TT; port skew 5.30% balanced to 4.47% by two leaf swaps | R16 (flow e90f457) |
 | late change | Frozen cells in place, trigger-to-capture growth | >= 95%, <= 2 cycles | 98.95% (`make late-check-placement`); 0 cycles, 3 frozen and 3 with the change (`make check-trigger-latency`) | R16 (flow e90f457) |
-| both | CI (`make ci`) | 20 minutes (aim) | 1,425 s from a fresh clone, a miss (see Use) | commit 6033ea7 |
+| both | CI (`make ci`) | 20 minutes (aim) | 1,211 s from a fresh clone through `.ci/run` on an otherwise idle machine, 11 s over the aim, a miss (see Use) | commit 05eb9dc |
 
 ## Status
 
@@ -100,7 +101,7 @@ model` needs rumur from Debian's packages.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command, three jobs side by side: lock, design, bench, mutants and coverage through the sign-off command; the flow through detailed placement, with `signoff run --early` and the floorplan check on the placed database; and the late change's synthesis with `signoff run --early` on its netlist. `CI_FLOW_CPUS` (default 0-7) and `CI_CHECK_CPUS` (default 8-14) set the cores. From a fresh clone of commit 6033ea7 it took 1,425 s, over the 20-minute aim, with all three jobs on cores 8-14 while a layout run held cores 0-7; the flow job alone took 1,176 s (commit 12ac2e5, cores 8-14) |
+| `make ci` | the test command, three jobs side by side: lock, design, bench, mutants and coverage through the sign-off command; the flow through detailed placement, with `signoff run --early` and the floorplan check on the placed database; and the late change's synthesis with `signoff run --early` on its netlist. `CI_FLOW_CPUS` (default 0-7) and `CI_CHECK_CPUS` (default 8-14) set the cores. From a fresh clone of commit 05eb9dc, through `.ci/run` with an empty HOME on an otherwise idle machine, it took 1,211 s, 11 s over the 20-minute aim. The flow job sets that time; its global placement took 790 s of it, and 780 s on 12 threads in place of 8 (tried once outside CI), so more cores do not bring it under |
 | `make bench` | the testbench runs through the sign-off command |
 | `make model` | the Murphi model check of the ordering rules (outside CI) |
 | `make place` | synthesis to detailed placement, one checkpoint a stage, in `build/flow` |
