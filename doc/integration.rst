@@ -293,8 +293,8 @@ before it repeats the write.
 10 Open items
 =============
 
-Both levels are signed off on the databases of run R16: the frozen design gives SIGNOFF
-PASS with nothing pending (R16b), and so does the database with the late change, the
+Both levels give SIGNOFF PASS on the databases of run R16: the frozen design with nothing
+pending (R16b), and so does the database with the late change, the
 late change's ECO on R16's routed database (R16c). Their verdicts and figures are in the
 README and in the record of run R16. The views of either database are built by ``make
 handoff`` from its build folder. The following items remain

@@ -24,8 +24,9 @@ both levels on it: the frozen design (`pinhel_sgw`) and the late change
 48.5 ps early against 47.05 ps at SS; the final stage now balances port skew by Vt swaps
 of clock leaf buffers. The late change, its ECO on R16's routed database, gives **SIGNOFF
 PASS** too, 30 checks pass with nothing pending (R16c, flow commit e90f457,
-`runs/r16_eco_signoff.txt`), and its two own targets pass. Both levels of the present
-design are signed off.
+`runs/r16_eco_signoff.txt`), and its two own targets pass. Both sign-offs ran on R16's
+databases, built step by step; `make signoff` as one command was not run on this design
+(see Open).
 
 ## Targets and results
 
