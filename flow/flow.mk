@@ -137,8 +137,8 @@ SIGNOFF_SCRIPTS ?=
 # records its main figures in runs/signoff.csv, which is committed.
 ECO_CONFIG ?= signoff/pinhel_sgw_eco.toml
 
-# A full sign-off run's faults check compiles its simulators side by side
-# beside the command's own process (10 to 15 GB). On all 15 cores it ran out
+# A full sign-off run's faults check compiles one simulator a core beside
+# the command's own process (10 to 15 GB). On all 15 cores it ran out
 # of the machine's 47 GB even alone (R16, late change), so the runs take
 # SIGNOFF_JOBS cores.
 SIGNOFF_JOBS ?= 6

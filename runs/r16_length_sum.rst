@@ -173,9 +173,10 @@ check-trigger-latency (growth 0 cycles) passed.
 The late change's run started alone at section 5's end did not finish: the working
 session that held it ended in its faults check. Started again alone on all 15 cores, it
 passed every check up to faults and was then killed by the kernel for want of memory
-(exit 137): the faults check builds one simulator a planted fault, compiling them side by
-side (the kernel's log listed 44 C++ compilers of about 3 GB each) beside the command's
-own process of 10 to 15 GB, which the kernel killed first. Started again alone with
+(exit 137): the faults check builds one simulator a planted fault, one compile a core
+(each of the kernel's three reports in that run listed 14 or 15 C++ compilers at once, of
+about 3 GB each), beside the command's own process of 10 to 15 GB, which the kernel
+killed first. Started again alone with
 ``-j 6`` (``runs/r16_eco_signoff.txt``), the machine's memory in use peaked at 32 GB,
 read every 15 s, and the run took 2,104 s to its routing check and 1,034 s in faults.
 ``make signoff`` now passes ``-j $(SIGNOFF_JOBS)``, 6 by default, to both sign-off runs.

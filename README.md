@@ -54,7 +54,7 @@ flow figures are the flow's own reports; sign-off figures are the sign-off comma
 | frozen | Cells after synthesis (planned about 50,000) | 1.5 x 100,000 | 80,926 | R16 (5024c9f) |
 | late change | Full sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, nothing pending (`runs/r16_eco_signoff.txt`), on 6 cores; earlier runs on all 15 cores ran out of memory in the faults check, one beside the frozen sign-off and one alone | R16c (flow e90f457) |
 | late change | Setup and hold at sign-off, every mode and corner | WNS >= 0 | +11.1 ps at SS (func, `u_aligner.s1_rotate[0]` to `u_aligner.s2_data[267]`), +2.6 ps at FF (`u_walker.head_source[11]` to `u_walker.src_addr[11]`) | R16c (flow e90f457) |
-| late change | Slew, clocks, IR drop | as the frozen level | no slew or capacitance violation, worst 0.303 ns at FF; port skew 42.1 ps at SS (clk), 36.5 ps (hclk); clock-pin slew 55.1 ps at TT; IR drop 1.12% on VDD, 1.23% on VSS | R16c (flow e90f457) |
+| late change | Slew, clocks, IR drop | Liberty and SDC; 47.05 ps (clk), 125 ps (hclk), 60 ps at TT; 3% | no slew or capacitance violation, worst 0.303 ns at FF; port skew 42.1 ps at SS (clk), 36.5 ps (hclk); clock-pin slew 55.1 ps at TT; IR drop 1.12% on VDD, 1.23% on VSS | R16c (flow e90f457) |
 | late change | Register match, faults, power | pass, figure | 17,183 of 17,193 next states proved equal; 19 of 19 faults caught, `late_trigger_fires_late` among them; 221.6 mW, wire length 862,545 um, cell area 14,253 um2 | R16c (flow e90f457) |
 | late change | Setup, hold, slew and port skew after the flow's final stage | WNS >= 0, Liberty and SDC, 5% | +11.1 ps at SS, +2.6 ps at FF; no slew or capacitance violation at SS, FF and TT; port skew 5.30% balanced to 4.47% by two leaf swaps | R16 (flow e90f457) |
 | late change | Frozen cells in place, trigger-to-capture growth | >= 95%, <= 2 cycles | 98.95% (`make late-check-placement`); 0 cycles, 3 frozen and 3 with the change (`make check-trigger-latency`) | R16 (flow e90f457) |
